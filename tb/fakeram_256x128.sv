@@ -1,0 +1,28 @@
+// ------------------------------------------------------------------
+// fakeram_256x128.sv - simulation model of the SRAM macro
+// ------------------------------------------------------------------
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  // Unlike the kit model, a write replaces the word instead of ORing
+  // into it. A read returns the old word (read before write).
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
