@@ -1,0 +1,496 @@
+======================================================================
+Albion-OTA interface specification
+======================================================================
+
+Albion-OTA takes target bins on one valid/ready link, multiplies every
+bin's four-vector by the inverse chamber matrix of its sub-band and sends
+the result to the IFFT on a second link. Pilot bins arrive on a third link
+and are used only while a calibration measures the chamber. A four-phase
+register port on its own clock holds the calibration parameters, the swap
+control and the status. This document specifies what is seen at the ports
+and registers. The arithmetic behind the samples is given in the block
+specification ("Albion-OTA block specification", section 3), and the
+reference model follows it bit for bit.
+
+----------------------------------------------------------------------
+1  Ports
+----------------------------------------------------------------------
+
+The ports of ``albion_ota`` are listed below. Budgets are input or output
+delays against the named clock, counted from the mean clock arrival at the
+registers. A link's budget applies to all of its ports in both directions.
+Every port is driven by a BUFx2 and loaded with 4 fF.
+
+==============  ====  =====  =======================  ========  ===========
+Port            Dir   Width  Side                     Clock     Budget
+==============  ====  =====  =======================  ========  ===========
+``clk_main``    in    1      south, west leg          -         -
+``rst_main_n``  in    1      south, west leg          async     -
+``clk_reg``     in    1      north, west leg          -         -
+``rst_reg_n``   in    1      north, west leg          async     -
+``tgt_valid``   in    1      notch, inner vertical    clk_main  410 ps
+``tgt_ready``   out   1      notch, inner vertical    clk_main  410 ps
+``tgt_first``   in    1      notch, inner vertical    clk_main  410 ps
+``tgt_data``    in    32     notch, inner vertical    clk_main  410 ps
+``ifft_valid``  out   1      west                     clk_main  520 ps
+``ifft_ready``  in    1      west                     clk_main  520 ps
+``ifft_first``  out   1      west                     clk_main  520 ps
+``ifft_data``   out   32     west                     clk_main  520 ps
+``plt_valid``   in    1      south                    clk_main  580 ps
+``plt_ready``   out   1      south                    clk_main  580 ps
+``plt_first``   in    1      south                    clk_main  580 ps
+``plt_data``    in    32     south                    clk_main  580 ps
+``reg_req``     in    1      north, west leg          clk_reg   5 ns
+``reg_ack``     out   1      north, west leg          clk_reg   5 ns
+``reg_write``   in    1      north, west leg          clk_reg   5 ns
+``reg_addr``    in    6      north, west leg          clk_reg   5 ns
+``reg_wdata``   in    32     north, west leg          clk_reg   5 ns
+``reg_rdata``   out   32     north, west leg          clk_reg   5 ns
+``scan_en``     in    1      south, west leg          clk_main  shift only
+``scan_in``     in    16     south, west leg          clk_main  shift only
+``scan_out``    out   16     south, west leg          clk_main  shift only
+==============  ====  =====  =======================  ========  ===========
+
+``clk_main`` runs at 860.16 MHz (period 1.16257 ns) and ``clk_reg`` at
+100 MHz, asynchronous to each other. The resets are asynchronous and active
+low. ``scan_en`` is held at 0 in functional operation. The scan ports are
+timed only in the shift mode, at 100 MHz, with half the shift period (5 ns)
+as input and output delay.
+
+----------------------------------------------------------------------
+2  Target link
+----------------------------------------------------------------------
+
+A target sample is transferred at a rising edge of ``clk_main`` at which
+``tgt_valid`` and ``tgt_ready`` are both high. ``tgt_data`` carries the
+in-phase part in bits [31:16] and the quadrature part in bits [15:0], both
+16-bit two's complement. ``tgt_first`` is read only with a transferred
+sample.
+
+A frame is 256 sub-bands of 16 bins of 4 streams, 16,384 samples sent
+bin-major, so stream s of bin b of sub-band k is sample number
+64k + 4b + s. ``tgt_first`` marks sample 0 of a frame. The block counts
+accepted samples from the marked one, and a frame starts at the acceptance
+of the sample at position 0. Gaps in ``tgt_valid`` are legal anywhere,
+including inside a bin, and the count advances only on accepted samples.
+
+``tgt_ready`` is a register. It changes only between bins, so once it is
+high for stream 0 of a bin it stays high until stream 3 of that bin has
+been accepted. It is high while the output FIFO has no backlog. When the
+IFFT stalls it falls at the next bin boundary and rises again only after
+the backlog has drained. With ``ifft_ready`` held high, ``tgt_ready`` never
+falls after reset, so the link sustains one sample per clock.
+
+----------------------------------------------------------------------
+3  Output link
+----------------------------------------------------------------------
+
+A probe sample is transferred at a rising edge of ``clk_main`` at which
+``ifft_valid`` and ``ifft_ready`` are both high. ``ifft_ready`` acts in the
+same cycle, so the IFFT may lower it in any cycle and no sample is lost or
+sent twice. Once ``ifft_valid`` is high, ``ifft_valid``, ``ifft_first`` and
+``ifft_data`` hold their values until the transfer.
+
+Every bin of four target samples t_0 to t_3 gives four probe samples y_0 to
+y_3, sent in that order and in consecutive cycles while ``ifft_ready`` is
+high. The format is that of the target link. ``ifft_first`` marks y_0 of
+bin 0 of the frame started at the matching target sample. A probe sample
+is
+
+   y_i = sat16((sum over j of C[i][j] t_j + 2^10) >> 11)
+
+for the in-phase and quadrature parts separately, where C[i][j] is the
+coefficient of the sub-band with 11 fractional bits, the products are
+complex and exact, and the shift is arithmetic. Saturation of a probe
+sample sets no flag. While the active bank holds no complete refresh, and
+while the link is unaligned after a main reset, the probe samples are zero.
+
+The latency of a sample is the number of ``clk_main`` cycles from the edge
+that accepts t_s to the edge that transfers y_s. For a bin accepted in four
+consecutive cycles while ``ifft_ready`` is high, it is the same for all
+samples and bins, planned at 14 cycles. The limit is 19 cycles. If a
+bin is accepted with gaps, stream s has a latency of
+
+   L + (a_3 - a_s) - (3 - s)
+
+cycles while ``ifft_ready`` is high, where L is the constant latency and
+a_s the acceptance cycle of stream s, because all outputs of a bin wait
+for stream 3. Samples held in the FIFO during an IFFT stall are later by
+the stall, and bins accepted after ``tgt_ready`` has risen again are back
+at L.
+
+----------------------------------------------------------------------
+4  Pilot link
+----------------------------------------------------------------------
+
+A pilot sample is transferred at a rising edge of ``clk_main`` at which
+``plt_valid`` and ``plt_ready`` are both high. ``plt_ready`` is high
+whenever the main domain is out of reset. Pilot samples use the target
+link's data format and frame order, with device port r in stream position
+r. Samples are discarded while no measurement runs.
+
+During a measurement only one probe transmits in each pilot frame. A
+measurement with pilot count N (section 6) is 4N frames sent back to back,
+counted in accepted samples. Frame m carries probe p = m mod 4 in
+repetition m div 4. ``plt_first`` marks the first sample of a frame of
+probe 0 and no other sample.
+
+The transmitted probe carries the 16-symbol training sequence of
+"Training Sequence-Based Chromatic Dispersion Estimation With Ultra-Low
+Sampling Rate for Optical Fiber Communication Systems" (section 2.2) across
+the 16 bins of every sub-band. The quadrant q of bin b is given in the
+table below, and the symbol in quadrant q is (1 + j) j^(q-1).
+
+=========  ===============================================
+Bin b      0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
+=========  ===============================================
+Quadrant   1  1  2  2  3  3  4  4  1  1  4  4  3  3  2  2
+=========  ===============================================
+
+The levels are defined against a path of unit gain, which delivers the
+pilot sample (1 + j) j^(q-1) 4096. The chamber matrix H and the
+coefficients are dimensionless on that scale.
+
+----------------------------------------------------------------------
+5  Register port
+----------------------------------------------------------------------
+
+The register port is a four-phase request/acknowledge handshake on
+``clk_reg`` with a 6-bit word address and 32-bit data. The master drives
+every input from a ``clk_reg`` register. The phases of one access are
+listed below.
+
+=====  ================================================================
+Phase  Action
+=====  ================================================================
+1      Master sets ``reg_addr``, ``reg_write`` and ``reg_wdata``, and
+       raises ``reg_req``. It holds all four until ``reg_ack`` is high.
+2      Block performs the access and raises ``reg_ack``. For a read,
+       ``reg_rdata`` is valid while ``reg_ack`` is high.
+3      Master lowers ``reg_req``.
+4      Block lowers ``reg_ack``. The master may start the next access
+       once it has seen ``reg_ack`` low.
+=====  ================================================================
+
+The request is captured by a ``clk_reg`` register, synchronized into
+``clk_main`` by two flops and performed at a ``clk_main`` edge, where the
+register file lives. The block returns an acknowledge level that two
+``clk_reg`` flops synchronize, and ``reg_rdata`` is loaded from the
+main-domain read data when the synchronized acknowledge rises. Address,
+write data and read data cross as data qualified by the handshake. While
+both domains are out of reset, ``reg_ack`` rises at the fifth ``clk_reg``
+edge after the edge that raises ``reg_req``, or the sixth when a
+synchronizer takes an extra cycle, and falls as long after ``reg_req``
+falls. A master must rely on the handshake only, and a testbench may treat
+more than six ``clk_reg`` cycles in either direction as a failure.
+
+A read returns the state at the ``clk_main`` edge at which the access is
+performed. A write takes effect at that edge.
+
+----------------------------------------------------------------------
+6  Register map
+----------------------------------------------------------------------
+
+The registers are listed below. Addresses are word addresses. An address
+not listed reads 0 and ignores writes, and so does a write to a read-only
+register.
+
+=======  ==============  ==============  ===========  =====================
+Address  Name            Access          Reset        Content
+=======  ==============  ==============  ===========  =====================
+0x00     ID              RO              0x414C4F54   Block identifier
+0x01     CONTROL         WO, reads 0     -            Calibration start,
+                                                      swap request
+0x02     SWAP_MODE       RW              0x00000001   Swap control
+0x03     LAMBDA          RW              0x00000040   Regularization
+0x04     PILOT           RW              0x00000000   Pilot count and shift
+0x05     STATUS          RO, W1C         0x00000000   Phase, banks, flags
+0x06     REFRESH_TIME    RO              0x00000000   Last refresh time
+=======  ==============  ==============  ===========  =====================
+
+The fields of the writable registers are listed below. Bits not named read
+0 and ignore writes.
+
+===========  =======  ======  =================================================
+Register     Bits     Reset   Function
+===========  =======  ======  =================================================
+CONTROL      [0]      -       Writing 1 requests a calibration start.
+CONTROL      [1]      -       Writing 1 requests a manual swap.
+SWAP_MODE    [0]      1       1: swap at the first frame start after a
+                              refresh completes. 0: swap only on request.
+LAMBDA       [15:0]   0x0040  Lambda, unsigned, in units of ``|H|^2`` with
+                              16 fractional bits (0x0040 is 2^-10).
+PILOT        [2:0]    0       log2 of the pilot count N (N = 1 to 128).
+PILOT        [11:8]   0       Pilot shift sh (0 to 15), applied to every
+                              derotated pilot component before summing.
+===========  =======  ======  =================================================
+
+LAMBDA and PILOT are copied into working registers when a calibration
+start is accepted. Writes to them during a calibration are stored and read
+back at once, but act only on the next calibration. SWAP_MODE acts at once.
+
+The STATUS fields are listed below. Bits [12:8] are sticky. They are set
+by the event named and cleared by writing 1 to them. When an event and a
+clearing write meet in one cycle, the event wins and the bit stays set.
+
+=======  ==============================  ======================================
+Bits     Field                           Meaning
+=======  ==============================  ======================================
+[1:0]    Phase                           0 idle, 1 waiting for ``plt_first``,
+                                         2 measuring, 3 refresh
+[2]      Active bank                     Bank read by the apply engine
+[3]      Bank 0 valid                    Bank 0 holds a complete refresh
+[4]      Bank 1 valid                    Bank 1 holds a complete refresh
+[5]      Swap pending                    A swap will happen at the next
+                                         frame start
+[8]      Target framing                  See section 8.2
+[9]      Pilot framing                   See section 8.3
+[10]     Pilot saturation                A pilot sum was saturated to 20 bits
+[11]     Coefficient saturation          A coefficient or an internal word
+                                         of the inversion saturated, or a
+                                         pivot was not positive
+[12]     Refused start                   A calibration start was refused
+=======  ==============================  ======================================
+
+REFRESH_TIME holds the number of ``clk_main`` cycles of the last completed
+refresh, from the first cycle of phase 3 to the cycle after the edge at
+which the macro performs the last shadow write. With one inversion lane
+it is about 40,500 (158 cycles per sub-band), against a limit of 131,072.
+
+----------------------------------------------------------------------
+7  Calibration and bank swap
+----------------------------------------------------------------------
+
+A calibration measures H and writes its inverse into the shadow bank while
+the apply engine keeps reading the active bank. The steps in normal
+operation are listed below.
+
+====  ==========================================  =========================
+Step  Event                                       Visible in STATUS
+====  ==========================================  =========================
+1     LAMBDA, PILOT and SWAP_MODE are written.    -
+2     CONTROL[0] is written with the sequencer    Phase 1
+      idle and no swap pending.
+3     A pilot sample with ``plt_first`` is        Phase 2
+      accepted.
+4     4N pilot frames have been accepted and      Phase 3, shadow bank
+      the last sums written.                      valid cleared
+5     The last shadow write is performed.         Phase 0, shadow bank
+                                                  valid, swap pending if
+                                                  SWAP_MODE is 1 or a swap
+                                                  was requested
+6     A target frame starts.                      Active bank flipped, swap
+                                                  pending cleared
+====  ==========================================  =========================
+
+The swap takes effect at the frame start, so the whole frame uses the new
+coefficients. A measurement lasts 4N x 16,384 accepted pilot samples.
+
+The block keeps a fresh flag, which is set when the last shadow write is
+performed and cleared by a swap or by a refresh start. A swap request
+written to CONTROL[1] is armed until the swap happens or a main reset. A
+swap is pending while the flag is set, no refresh runs, and SWAP_MODE is 1
+or a request is armed. A bank is therefore swapped in once after the
+refresh that wrote it, and not again.
+
+----------------------------------------------------------------------
+8  Meeting requests and special cases
+----------------------------------------------------------------------
+
+The outcome of each case in which requests meet on one register,
+resource or position is given below.
+
+8.1  Registers and calibration
+==============================
+
+Register and calibration cases have the outcomes listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Calibration start in phase 0 with no swap pending
+     - Accepted. LAMBDA and PILOT are copied, phase 1 follows.
+   * - Calibration start in phase 0 with a swap pending
+     - Refused, STATUS[12] set. In automatic mode the swap needs a target
+       frame start, so starts are refused until one arrives.
+   * - Calibration start in phase 1, 2 or 3
+     - Refused, STATUS[12] set. The running calibration continues
+       unchanged.
+   * - CONTROL written with both bits set
+     - Both act. The start is judged on the state before the write, and the
+       request is armed.
+   * - LAMBDA or PILOT written during a calibration
+     - Stored and read back. The running calibration keeps the copied
+       values.
+   * - SWAP_MODE written while a refresh result is fresh
+     - Acts at once. Setting it to 1 makes the swap pending, and setting it
+       to 0 withdraws a pending swap unless a request is armed.
+   * - Swap request during a refresh
+     - Armed. The swap happens at the first frame start after the refresh
+       completes, with the new coefficients.
+   * - Swap request with no fresh result
+     - Armed until the next refresh completes, then served at the first
+       frame start. A second request while armed has no further effect.
+   * - Calibration started while a result is fresh but not pending (manual
+       mode, no request)
+     - Accepted. The refresh start clears the fresh flag and the shadow
+       valid bit, so that result is never swapped in.
+   * - Second and later calibrations
+     - Each is swapped in once. After a swap the fresh flag is clear, no
+       further swap is pending, and the next start is accepted.
+   * - Frame start in any cycle around the last shadow write
+     - The swap uses the old bank or the complete new one, never a partly
+       written bank. A frame start accepted before the edge at which the
+       macro performs the last write uses the old bank, and one accepted
+       at that edge or later swaps.
+   * - Sticky bit cleared in the cycle of a new event
+     - The bit stays set.
+   * - Coefficient or pilot saturation
+     - The saturated values are used and the flag is set. The bank still
+       becomes valid.
+
+8.2  Target link
+================
+
+Target framing cases have the outcomes listed below. An error sets the
+target framing flag (STATUS[8]).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Samples after a main reset, before the first ``tgt_first``
+     - Unaligned. Each accepted sample gives a zero probe sample, no frame
+       starts and no flag is set.
+   * - First ``tgt_first`` after a main reset
+     - Takes position 0 without a flag. A bin that was cut short by it is
+       dropped.
+   * - ``tgt_first`` at position 0
+     - Normal frame start.
+   * - ``tgt_first`` early or repeated (position not 0)
+     - Flag set. The marked sample takes position 0 and starts a frame. The
+       accepted samples of a bin that it cut short give no probe samples.
+   * - ``tgt_first`` late or missing (position 0 reached without it)
+     - Flag set. The frame starts by count. A late mark that follows is
+       then early and is handled as above.
+   * - Gap inside a bin
+     - Legal, no flag. The earlier streams of the bin are delayed
+       (section 3).
+   * - IFFT stall
+     - Outputs hold. ``tgt_ready`` falls at the next bin boundary and rises
+       after the backlog drains. No sample is lost, duplicated or
+       reordered.
+   * - ``ifft_ready`` toggling in every cycle
+     - Order and count are kept. ``tgt_ready`` is low while a backlog
+       exists.
+   * - Swap pending at a frame start during a stall
+     - The swap happens at the acceptance of the sample at position 0,
+       whatever the output side is doing.
+
+8.3  Pilot link
+===============
+
+Pilot framing cases have the outcomes listed below. An error sets the
+pilot framing flag (STATUS[9]). Position means the count of accepted pilot
+samples since the measurement started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``plt_first`` in phase 0 or 3
+     - Ignored, no flag. Samples are discarded.
+   * - Samples in phase 1 before ``plt_first``
+     - Discarded.
+   * - ``plt_first`` in phase 1
+     - The measurement starts with the marked sample as sample 0 of frame
+       0, phase 2 follows.
+   * - ``plt_first`` at the start of a later frame of probe 0 (position a
+       multiple of 65,536)
+     - Accepted without effect.
+   * - Missing ``plt_first`` at a later frame of probe 0
+     - No effect. Frames are counted.
+   * - ``plt_first`` early, late or repeated during a measurement (position
+       not a multiple of 65,536)
+     - Flag set. The measurement restarts at frame 0 with the marked
+       sample, and its first repetition overwrites the sums again.
+   * - ``plt_first`` marking a frame of another probe
+     - Not detectable when it falls on a multiple of 65,536. The pilot
+       source must mark only frames of probe 0.
+   * - Gaps in ``plt_valid``
+     - Legal anywhere. Counts advance only on accepted samples.
+
+8.4  Resets
+===========
+
+Each reset is asserted asynchronously and released synchronously in its
+own domain, and each domain also synchronizes the other domain's reset on
+assertion and release. Both resets must be held low for at least 40 ns
+(4 ``clk_reg`` cycles, 35 ``clk_main`` cycles) with both clocks running.
+The state of each port during a reset is listed below.
+
+==============  =====================================  =========================
+Port            Main reset (``rst_main_n`` low)        Register reset
+                                                       (``rst_reg_n`` low)
+==============  =====================================  =========================
+``tgt_ready``   Low from assertion, without waiting    Unaffected
+                for a clock edge
+``plt_ready``   Low from assertion                     Unaffected
+``ifft_valid``  Low from the first ``clk_main`` edge   Unaffected
+``reg_ack``     Low from the third or fourth           Low from assertion
+                ``clk_reg`` edge after assertion
+``reg_rdata``   Not valid while ``reg_ack`` is low     Not valid
+==============  =====================================  =========================
+
+After release, the main-domain reset synchronizer lets go two or three
+``clk_main`` edges after ``rst_main_n`` rises, and ``tgt_ready`` and
+``plt_ready`` rise one edge later. The first transfer can be accepted at
+the edge after that. Accesses that meet a reset have the outcomes listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Main reset during target traffic
+     - Samples in the pipeline and FIFO are discarded. A transfer at the
+       first ``clk_main`` edge after assertion carries the sample that was
+       on the port. The link is unaligned after release.
+   * - Main reset during a calibration or refresh
+     - The calibration is aborted, and both bank valid bits, the fresh
+       flag, the armed request and the sticky flags are cleared. Registers
+       return to their reset values. Probe samples are zero until a new
+       refresh has been swapped in.
+   * - Main reset during a register access, ``reg_ack`` seen high before
+       it falls
+     - The access was performed before the reset and is not performed
+       again. A write then returns to its reset value with the rest of the
+       register file, and a calibration that it started is aborted.
+   * - Main reset during a register access, ``reg_ack`` not yet seen
+     - The access is performed after both domains have left reset, even if
+       it was also performed before. A start or a write therefore acts on
+       the reset register file.
+   * - Request raised during a main reset or just after it
+     - Answered after both domains have left reset.
+   * - Register reset during a register access
+     - The access is performed once or not at all, and never after the
+       reset. The master reads back what it needs.
+   * - Register reset during a calibration or traffic
+     - No effect. Register contents, calibration and links are unaffected.
+   * - Request raised in the first ``clk_reg`` cycle after the register
+       reset is released
+     - Handled normally.
+   * - Sample offered in the first cycle after ``tgt_ready`` rises
+     - Accepted. With ``tgt_first`` it aligns the link, without it the
+       sample gives a zero probe sample.
+   * - Both resets together
+     - The main reset outcomes apply, and the register port starts idle.

@@ -1,0 +1,927 @@
+======================================================================
+Albion-OTA block specification
+======================================================================
+
+----------------------------------------------------------------------
+1  Function
+----------------------------------------------------------------------
+
+Albion-OTA is the chamber-inversion and apply engine of a radiated
+two-stage MIMO emulator. Four probes radiate into a chamber, and the device
+under test receives them on four antenna ports. The block measures the 4x4
+chamber matrix H (device port r, probe p) of each of 256 sub-bands from
+pilot bins, computes the regularized least-squares inverse
+
+   C = (H^H H + lambda I)^-1 H^H
+
+and multiplies every target bin's four-vector t by the C of its sub-band.
+The probes then radiate y = C t, and the device sees the target channel.
+
+The block is one flat level, ``albion_ota``, on ASAP7 with 13
+fakeram_256x128 macros. The baseband chip places two copies, one per
+carrier. The main clock runs at 860.16 MHz, four times the 215.04 MSa/s
+stream rate, so the target, output and pilot links each carry one sample
+per clock. A frame is 256 sub-bands of 16 bins of 4 streams, 16,384 samples
+in bin-major order, and a sub-band is 64 consecutive samples.
+
+The apply pipeline never stalls, and target traffic continues while a
+calibration runs. A register write starts the calibration. The pilot
+source then sends 4N pilot frames with one probe active in each, the pilot
+sums are inverted sub-band by sub-band into the shadow coefficient bank,
+and the banks swap at the next target frame start.
+The behaviour at the ports and registers is specified in the "Albion-OTA
+interface specification".
+
+----------------------------------------------------------------------
+2  Units and pipeline
+----------------------------------------------------------------------
+
+2.1  Units
+==========
+
+The block contains the six units listed below. The instance counts are the
+planned figures, which the first synthesis replaces (section 13). The four
+smaller units are planned at 10,000 instances together.
+
+=================  ==================================================  ==============
+Unit               Function                                            Planned
+=================  ==================================================  ==============
+``apply``          Target framing, four complex MAC columns, output    23,000
+                   serializer, output FIFO, ready register
+``coef_store``     Eight coefficient macros in two banks, bank         Part of 10,000
+                   multiplexers, capture registers, write register
+``pilot_acc``      Pilot derotation, running sums, read-modify-write   Part of 10,000
+                   of the pilot store
+``pilot_store``    Five pilot macros                                   Part of 10,000
+``inv``            Inversion engine with ``INV_LANES`` complex MAC     17,000
+                   lanes, a reciprocal unit and a register file
+``regs``           Register port, clock crossing, register file,       Part of 10,000
+                   calibration sequencer, reset synchronizers
+=================  ==================================================  ==============
+
+2.2  Apply engine
+=================
+
+The engine accumulates column by column. When stream j of a bin arrives,
+each of the four columns i multiplies t_j by C[i][j] and adds the product
+to its accumulator, so after stream 3 column i holds y_i. Column i needs
+only row i of C, which is the content of coefficient macro row i, and it is
+placed below the channel of that row (section 9). A column contains one
+complex multiplier of four real 16x14 multipliers, so the engine has 16.
+
+The coefficient row of a sub-band is read in the cycle after its first
+sample is accepted, and it meets that sample at the multipliers without a
+prefetch. The steps are listed below, with E0 the edge that accepts the
+sample.
+
+=====  ==============================================  ===================
+Edge   Coefficient path                                Sample path
+=====  ==============================================  ===================
+E0     Read enable, address and frame start are        Input register
+       decoded from the input register
+E1     Macro latches the address                       Broadcast stage 1
+E2     Row passes the bank multiplexer into the        Broadcast stage 2
+       channel capture register
+E3     Row enters the column operand register          Broadcast stage 3
+=====  ==============================================  ===================
+
+The read is started by each sample at bin 0, stream 0 of a sub-band,
+including a sample marked ``tgt_first`` at any position, and a pending swap
+takes effect for the read that starts a frame. The latency therefore does
+not depend on where a frame starts.
+
+The latency of stream s runs from its acceptance to the transfer of y_s.
+All outputs of a bin wait for stream 3, and y_s leaves s cycles after
+y_0, so each stream sees the same count. The planned stages are listed
+below.
+
+=====================================================  ======
+Stage                                                  Cycles
+=====================================================  ======
+Input register                                         1
+Wait for stream 3 (3 - s) and output position (s)      3
+Broadcast to the columns                               3
+Multiply (partial products, compression, final add)    3
+Accumulate                                             1
+Round and saturate                                     1
+Serializer                                             1
+Port register                                          1
+Total                                                  14
+=====================================================  ======
+
+The limit is 19, and the five spare cycles are kept for stages that placed
+timing may call for. Any stage added to the path adds one cycle to the
+latency and one sample to the FIFO below.
+
+The serializer writes y_0 to y_3 into the output FIFO, whose head is the
+port register. ``ifft_ready`` controls the port register load and the FIFO
+read in the same cycle. The FIFO reports a backlog when it holds a sample
+or when the port register is refused, and the ready register takes the
+inverted backlog only at a bin boundary. The stall is therefore seen at the
+edge where the first transfer is refused, and ``tgt_ready`` stays high for
+up to four more samples, to the end of the current bin. With L samples
+accepted before that edge, the FIFO and the port register must together
+hold L + 4 samples, 18 at the planned latency of 14, so the FIFO has 17
+entries.
+
+The columns send zero samples while the coefficient store reports that the
+active bank is not valid, and while the target link is unaligned after a
+main reset.
+
+2.3  Coefficient store and bank swap
+====================================
+
+The eight macros form bank 0 and bank 1 of four rows each. The active bank
+is only read by ``apply`` and the shadow bank is only written by ``inv``,
+so no macro ever sees two accesses in one cycle. Each row pair shares a
+channel that holds the bank multiplexer, the capture register, and the
+address, enable and write-data drivers of both macros. The write data from
+``inv`` are registered once in the coefficient store before the macro pins,
+so the macro performs a write one cycle after ``inv`` sends it.
+
+The swap state is held in the registers listed below.
+
+==============  =====================================  ==============================
+State           Set by                                 Cleared by
+==============  =====================================  ==============================
+valid[b]        Last shadow write performed            Refresh start (shadow bank),
+                (shadow bank)                          main reset
+fresh           Last shadow write performed            Swap, refresh start, main
+                                                       reset
+swap_armed      Swap request written                   Swap, main reset
+active bank     Swap (toggles)                         Main reset (bank 0)
+==============  =====================================  ==============================
+
+A swap is pending while fresh is set, no refresh runs, and either automatic
+swap is selected or a request is armed. Fresh implies that the shadow bank
+is valid. A swap happens at a frame start while a swap is pending. If
+``inv`` sends the last write in cycle c, the write register takes it at
+edge c+1 and the macro performs it at edge c+2, where valid and fresh are
+set. A frame-start read in cycle c or c+1 therefore uses the old bank, and
+one from cycle c+2 on swaps. A
+calibration start is refused unless the sequencer is idle and no swap is
+pending, so a refresh cannot write a bank that is about to become active.
+
+2.4  Pilot accumulator and pilot store
+======================================
+
+The probes are measured one at a time, so the estimate has no leakage
+between probes whatever the chamber delay. In pilot frame m only probe
+p = m mod 4 transmits, and a repetition is four frames. The transmitted
+probe carries the 16-symbol training sequence of "Training Sequence-Based
+Chromatic Dispersion Estimation With Ultra-Low Sampling Rate for Optical
+Fiber Communication Systems" (section 2.2) across the 16 bins of every
+sub-band. The quadrant of each bin is given in the interface
+specification, section 4.
+
+Each pilot sample of device port r is derotated by j^-(q-1), shifted and
+added to the window sum of port r. At the end of a sub-band (64 samples)
+the four window sums move to a holding register, the 640-bit word of the
+sub-band is read from the pilot store, the four entries of probe p are
+replaced (first repetition) or added to (later repetitions), and the word
+is written back. This is one read and one write per 64 accepted samples.
+The whole word is always written, because entries cross macro boundaries
+(section 4).
+
+A measurement starts at the first ``plt_first`` accepted after the
+calibration start, and frames are then counted in accepted samples. A
+``plt_first`` during a measurement at a count that is not a multiple of
+65,536 (four frames) sets the pilot framing flag and restarts the
+measurement at frame 0. The pilot store is read by ``inv`` only after the
+measurement has ended, so the store selects its port by enable.
+
+2.5  Inversion engine
+=====================
+
+For each sub-band k the engine reads pilot word k, normalizes the sums by a
+common exponent e into A, loads A^H into the right half of a 4x8 complex
+register file, forms the Gram matrix G = A^H A + lambda' I in the left
+half, and runs Gauss-Jordan elimination on [G | A^H]. G is Hermitian and
+positive definite, so each pivot is real and positive and the reciprocal
+unit divides by a real number. After the fourth pivot the right half holds
+X = G^-1 A^H, which the format step turns into C. The four rows are written
+to the shadow bank, rows 0 to 3 of sub-band 0 first and row 3 of sub-band
+255 last.
+
+The register file holds 32 complex entries of 24-bit I and Q, each with
+its own clock gate. The MAC lane executes Gram terms, pivot-row scaling
+and elimination, and a scoreboard of writes in flight keeps the operations
+in order, so the result does not depend on timing or on ``INV_LANES``. The
+reciprocal unit produces two quotient bits per cycle.
+
+The cycle count of one sub-band with one lane is derived below. The Gram
+matrix has 10 distinct entries of 4 complex products each. Pivot step m
+updates columns m+1 to 7 in all four rows, which is 4 (7 - m) operations
+and 88 over the four steps.
+
+==================================================================  ======
+Step                                                                Cycles
+==================================================================  ======
+Load A^H, overlapped with the format and writes of the previous     16
+sub-band
+Gram terms (10 entries of 4)                                        40
+Elimination (28 + 24 + 20 + 16)                                     88
+Stalls and pipeline drain, on average                               14
+Total per sub-band                                                  158
+==================================================================  ======
+
+The next pilot word is read while the elimination runs. The lane needs six
+cycles from the start of an operation to a readable result, and the
+reciprocal 14 cycles from the pivot write, so the pivot loop (reciprocal,
+scaling of M[m][m+1] and update of M[m+1][m+1]) is 26 cycles. The limit of 131,072 cycles allows
+512 per sub-band, and the architecture had set aside 128 of them for the
+four pivots. With one lane the loop is hidden behind the remaining
+operations of each step, and a refresh takes 40,472 cycles, about 31 % of
+the limit. With two lanes a sub-band
+takes about 131 cycles, because the pivot loop then causes most of the
+stalls.
+
+2.6  Register port and calibration sequencer
+============================================
+
+The register file lives in the main domain. A request on ``clk_reg`` is
+captured by port registers, passed to the main domain through a two-flop
+synchronizer, performed at a ``clk_main`` edge and answered by an
+acknowledge level that two ``clk_reg`` flops synchronize into the
+``reg_ack`` register. Address, direction and write data are held by the
+request and read directly in the main domain. The read data are loaded
+into ``reg_rdata`` when the synchronized acknowledge rises. A request whose
+acknowledge was seen and then cleared by a main reset is withdrawn, so it
+is not performed a second time after the reset.
+
+The sequencer phases are listed below.
+
+=====  ====================  =====================================  =================
+Phase  Name                  Entered on                             Output
+=====  ====================  =====================================  =================
+0      Idle                  Reset, refresh done                    -
+1      Waiting               Calibration start accepted             Measurement start
+2      Measuring             Measurement begun at ``plt_first``     -
+3      Refresh               Last pilot sums written                Refresh start
+=====  ====================  =====================================  =================
+
+REFRESH_TIME measures each completed refresh, as defined in the interface
+specification, section 6.
+
+----------------------------------------------------------------------
+3  Number formats
+----------------------------------------------------------------------
+
+3.1  Samples and scale
+======================
+
+Link samples hold 16-bit two's complement I and Q parts. Target and
+output samples share the same LSB, so C is dimensionless. Pilot levels are
+fixed by the sample that a path of unit gain delivers (interface
+specification, section 4), which has parts of 4096, so H is dimensionless
+too. A pilot sample fits 16 bits when each path gain satisfies
+abs(H) <= 32767 / (4096 sqrt 2) = 5.66.
+
+3.2  Pilot sums
+===============
+
+The widths of the pilot path are listed below. Derotation by j^-(q-1)
+maps (I, Q) to (I, Q), (Q, -I), (-I, -Q) and (-Q, I) for q = 1 to 4.
+
+========================  =======  ================================================
+Quantity                  Bits     Derivation
+========================  =======  ================================================
+Pilot sample              16       Link format
+Derotated sample          17       Negating -2^15 gives +2^15
+Shifted sample            17       Arithmetic shift right by sh (floor)
+Window sum, per port      21       16 bins of at most 2^15 reach 2^19
+Stored sum S[r][p]        20       Saturating, sat20(W) then sat20(S + W)
+========================  =======  ================================================
+
+With pilot count N = 2^log2n and shift sh, a clean measurement gives
+
+   S = k (1 + j) 4096 H,   k = 16 N 2^-sh
+
+because 16 bins per repetition add coherently after derotation. The larger
+part of (1 + j) H is at most sqrt 2 abs(H), so no sum saturates while
+
+   N abs(H)max 2^-sh <= (2^19 - 1) / (16 x 4096 x sqrt 2) = 5.66
+
+The shift should be the smallest that meets this, because each floor
+costs up to one shifted LSB per part. For abs(H)max = 1 the smallest shift
+is 0 for log2n up to 2 and log2n - 2 above, so 5 for N = 128. Any
+saturation sets the pilot saturation flag.
+
+3.3  Inversion engine
+=====================
+
+The inversion engine is bit-exact to its reference model
+(``invert_subband`` in model/inv.py), which also fixes the order of every
+rounding. Normalization gives A = S 2^-(e+17), so with d = log2n - sh - e
+and c = 2^(d-1)
+
+   A = c (1 + j) H,   lambda' = 2 c^2 lambda,   C = c (1 + j) X
+
+Because abs(1 + j)^2 = 2, the regularized inverse of A is (1 - j) C / (2c).
+Both factors are powers of two, so undoing them is a shift, and the
+regularization does not depend on the level of the sub-band. The formats
+are listed below, each for the I and Q parts.
+
+==============================  =========  ====  ======================  ==================================
+Quantity                        Bits       Frac  Range                   Note
+==============================  =========  ====  ======================  ==================================
+Pilot sum S                     20         0     -2^19 to 2^19 - 1       Section 3.2
+Exponent e                      6, signed  -     -17 to 2                Bit length of the largest
+                                                                         magnitude, minus 17
+Normalized A                    18         17    -1 to 1                 Exact shift of S
+Right half (A^H, then X)        24         17    -64 to 64               All rows
+Gram accumulator                48         34    Below 2^38              Starts at 2^14 for rounding
+G, rows not yet pivoted         24         19    -16 to 16               Accumulator shifted right by 15
+Pivoted rows, left half         24         16    -128 to 128             Ratios to the pivot
+Pivot reciprocal R              23, uns.   -     2^22 to 2^23 - 1        Mantissa, with shift z
+Lambda register                 16, uns.   16    0 to 1 - 2^-16          Units of ``|H|^2``
+Lambda in Gram units            22, uns.   19    0 to 2^22 - 1           Capped (section 3.5)
+Coefficient C                   14         11    -4 to 4 - 2^-11         Section 3.4
+==============================  =========  ====  ======================  ==================================
+
+The Gram matrix cannot saturate. Each diagonal entry of A^H A is at most 8
+(2^22 at 19 fractional bits), and the scaled lambda is capped at 2^22 - 1,
+so the sum stays below 2^23. Off-diagonal entries are bounded by the
+diagonal.
+
+The operations are listed below, with M the 4x8 register file (columns 0
+to 3 the left half, 4 to 7 the right half). Rounding adds half an LSB and
+shifts right arithmetically, so round(x, s) = (x + 2^(s-1)) >> s. Each 24-bit
+result saturates, and any saturation sets the coefficient saturation flag
+of the refresh.
+
+=====================================  ============================================================
+Operation                              Result
+=====================================  ============================================================
+Gram entry (p, q), p <= q, in the      Sum over r of A^H[p][r] conj(A^H[q][r]) plus 2^14, plus
+order (0,0) (0,1) (0,2) (0,3) (1,1)    lambda_g 2^15 when p = q, shifted right by 15. The entry
+(1,2) (1,3) (2,2) (2,3) (3,3)          (q, p) is its conjugate.
+Lambda in Gram units                   lambda_g = min(floor(LAMBDA 2^(2d+2)), 2^22 - 1)
+Reciprocal of step m                   Pivot = Re M[m][m]. A pivot of 0 or below is replaced by 1
+                                       and sets the flag. z = 22 - (bit length of pivot - 1),
+                                       R = floor((2^45 - 1) / (pivot 2^z))
+Scale row m, columns m+1 to 7          M[m][c] = sat24(round(M[m][c] R, s)), s = 29 - z for
+                                       c < 4 and 26 - z for c >= 4
+Eliminate rows i other than m,         M[i][c] = sat24(M[i][c] - round(M[i][m] M[m][c], s)),
+columns m+1 to 7                       s = 19 for i > m and c >= 4, else 16
+Format, row i, column j                t = (1 + j) M[i][4+j], u = d - 7, C = sat14(t 2^u) for
+                                       u >= 0, sat14(round(t, -u)) for u < 0
+=====================================  ============================================================
+
+Column m of the left half is not written back in step m, because it is not
+read again. The format shift u lies between -24 and 17, and left shifts
+beyond 14 give the same saturated result, so the RTL caps them at 14. The
+coefficient saturation flag is set by a saturated coefficient, a saturated
+elimination word or a pivot that is not positive.
+
+3.4  Coefficients and apply datapath
+====================================
+
+Each coefficient part is 14-bit two's complement with F = 11 fractional
+bits, so it spans -4 to 4 - 2^-11 with an LSB of 2^-11. The widths of the
+apply datapath are listed below. All stages are exact up to the rounding,
+so the result depends only on C and t.
+
+============================  =====  =============================================
+Quantity                      Bits   Derivation
+============================  =====  =============================================
+Real product t x C            30     (-2^15)(-2^13) = 2^28 needs 30 bits
+Complex product part          31     Sum of two real products
+Sum over four streams         33     Eight products reach 2^31
+Rounded                       22     Add 2^10, shift right by 11
+Probe sample                  16     Saturated, no flag
+============================  =====  =============================================
+
+3.5  Operating range
+====================
+
+With the singular values sigma of H, the regularized inverse has singular
+values sigma / (sigma^2 + lambda). Each coefficient part is bounded by the
+largest of them, which is 1/sigma_min without regularization and at most
+1 / (2 sqrt lambda) with it. The ranges in which nothing saturates are
+listed below, with g the largest singular value of H and kappa the
+condition number g / sigma_min.
+
+=======================  ==============================================  ================
+Quantity                 Range without saturation                        Limited by
+=======================  ==============================================  ================
+Path gain                abs(H) <= 5.66 on every path                    Pilot link
+Pilot count and shift    N abs(H)max 2^-sh <= 5.66, log2n 0 to 7         Pilot sums
+Smallest singular value  sigma_min > 1/4 at lambda = 0 (0.3 leaves       Coefficients
+                         margin for rounding)
+Condition number         kappa <= 30                                     Inversion words
+Lambda, lower            lambda > 1/64 (LAMBDA above 0x0400) keeps       Coefficients
+                         every coefficient below 4 whatever H
+Lambda, upper            lambda <= 4 abs(H)max^2                         Lambda cap
+=======================  ==============================================  ================
+
+For a chamber of unit gain the coefficient bound allows a condition number
+up to 4, and up to 4g in general. Since g is at most 5.66, the coefficient
+bound is reached first when lambda is 0, and the internal limit of 30
+matters only when regularization allows larger condition numbers. The
+reset value of lambda (2^-10) regularizes only modes below about -30 dB.
+Above the upper lambda bound the engine caps the scaled lambda without a
+flag, so the coefficients no longer follow the requested regularization.
+The cap can act only for a weak chamber, with abs(H)max below 0.5.
+
+The accuracy of the reference model against the exact inverse of the same
+pilot sums is listed below, as the worst error over 40 random chambers per
+line with sigma_min of 0.3 and 1.0.
+
+================  ============  ==============  ============
+Condition number  lambda = 0    lambda = 2^-10  lambda = 2^-4
+================  ============  ==============  ============
+1                 0.57 LSB      0.58 LSB        0.55 LSB
+3                 0.61 LSB      0.62 LSB        0.54 LSB
+10                1.23 LSB      1.07 LSB        0.65 LSB
+30                10.3 LSB      6.5 LSB         2.0 LSB
+100               61 LSB        69 LSB          14 LSB
+================  ============  ==============  ============
+
+Up to a condition number of 10 the result is within about one LSB. Above
+that the error grows with the square of the condition number, because G
+squares it, and a lambda near sigma_min^2 keeps it small. An identity
+chamber, with S = 2^(16 + log2n - sh) (1 + j) on the diagonal and
+16 + log2n - sh <= 18, gives 2048 on the diagonal of C and zero elsewhere
+for LAMBDA of 0 and 1. Two sub-bands whose sums differ by a factor of 16
+(24 dB) have exact inverses 16 apart at lambda = 0, and the model is within
+0.52 LSB of both.
+
+----------------------------------------------------------------------
+4  Memories and word layouts
+----------------------------------------------------------------------
+
+The 13 macros are listed below. All are fakeram_256x128 behind the
+``sram_256x128`` wrapper, with 256 words of 128 bits.
+
+==============================  ===========  ====================================
+Instance                        Unit         Content of word k
+==============================  ===========  ====================================
+``u_coef_store/u_bank0_row0``   coef_store   Bank 0, row 0 of C, sub-band k
+``u_coef_store/u_bank0_row1``   coef_store   Bank 0, row 1
+``u_coef_store/u_bank0_row2``   coef_store   Bank 0, row 2
+``u_coef_store/u_bank0_row3``   coef_store   Bank 0, row 3
+``u_coef_store/u_bank1_row0``   coef_store   Bank 1, row 0
+``u_coef_store/u_bank1_row1``   coef_store   Bank 1, row 1
+``u_coef_store/u_bank1_row2``   coef_store   Bank 1, row 2
+``u_coef_store/u_bank1_row3``   coef_store   Bank 1, row 3
+``u_pilot_store/u_pilot0``      pilot_store  Bits [127:0] of pilot word k
+``u_pilot_store/u_pilot1``      pilot_store  Bits [255:128]
+``u_pilot_store/u_pilot2``      pilot_store  Bits [383:256]
+``u_pilot_store/u_pilot3``      pilot_store  Bits [511:384]
+``u_pilot_store/u_pilot4``      pilot_store  Bits [639:512]
+==============================  ===========  ====================================
+
+The coefficient word of row i and sub-band k is laid out as below. Each
+28-bit value holds I in its upper 14 bits and Q in its lower 14 bits.
+
+=============  ========
+Bits           Content
+=============  ========
+[27:0]         C[i][0]
+[55:28]        C[i][1]
+[83:56]        C[i][2]
+[111:84]       C[i][3]
+[127:112]      Zero
+=============  ========
+
+The pilot word of sub-band k holds the 16 sums S[r][p] as entries
+n = 4r + p of 40 bits, entry n at bits [40n+39 : 40n] with I in the upper
+20 bits and Q in the lower 20. Entries 3, 6, 9 and 12 cross from one macro
+into the next (entry 3 is bits [159:120]), which is why the whole word is
+read and written.
+
+The read data of a macro are valid only in the cycle after a read, because
+the kit model drives unknown data while the enable is low. The kit model
+ORs a write into the old word. The project's simulation model of the macro
+writes correctly and reads before writing.
+
+----------------------------------------------------------------------
+5  Clocks
+----------------------------------------------------------------------
+
+The block has two clocks and no generated clock. They are listed below.
+
+=============  ============  ============  ========================================
+Clock          Function      Shift         Domain
+=============  ============  ============  ========================================
+``clk_main``   1.16257 ns    10 ns         All units, register file, main side of
+                                           the register port
+``clk_reg``    10 ns         10 ns         Register port registers, acknowledge
+                                           synchronizer, ``reg_rdata``
+=============  ============  ============  ========================================
+
+The two clocks are asynchronous. They meet only at the signals listed
+below.
+
+====================================  ===========  ================================
+Signal                                Direction    Method
+====================================  ===========  ================================
+``rst_main_n``                        into reg     Two-flop synchronizer
+``rst_reg_n``                         into main    Two-flop synchronizer
+Request                               into main    Two-flop synchronizer
+Address, direction, write data        into main    Held by the request
+Acknowledge                           into reg     Two-flop synchronizer
+Read data                             into reg     Loaded on the synchronized
+                                                   acknowledge
+====================================  ===========  ================================
+
+These paths carry a maximum delay of one ``clk_main`` period with clock
+latency ignored, and no hold check. The qualified data are stable for at
+least two ``clk_main`` cycles before they are used, so one period bounds
+their skew with margin.
+
+Clock gates are integrated clock-gating cells behind the ``clock_gate``
+wrapper, with the test enable tied to ``scan_en``. They gate the channel
+capture registers, the column operand registers, the inversion register
+file, the pilot holding register and the register file. The enables come
+from a register or simple logic of the same clock, because the cell latches
+them while the clock is low.
+
+----------------------------------------------------------------------
+6  Resets
+----------------------------------------------------------------------
+
+Each reset pin is asserted asynchronously and released synchronously by a
+reset synchronizer in its own domain, and is also sampled as a level by a
+two-flop synchronizer in the other domain. The four reset signals are
+listed below. All other flops use a synchronous reset, and datapath
+registers have none.
+
+===================  ===========  ==============  ===============================
+Signal               Clock        Source          Resets
+===================  ===========  ==============  ===============================
+``main_rst_n``       clk_main     ``reset_sync``  Every main-domain unit
+``reg_rst_n``        clk_reg      ``reset_sync``  Register port, clk_reg side
+``main_regrst_n``    clk_main     ``sync_2ff``    Register port, main side
+``reg_mainrst_n``    clk_reg      ``sync_2ff``    Acknowledge and request state
+===================  ===========  ==============  ===============================
+
+A main reset alone returns every main-domain control register to its reset
+value. The apply pipeline and FIFO empty, both bank valid bits clear, so
+the outputs are zero until a refresh has been swapped in, a calibration is
+aborted, the register file returns to its defaults and the sticky flags
+clear. ``tgt_ready`` and ``plt_ready`` are forced low as the reset asserts.
+The register side clears ``reg_ack`` through ``reg_mainrst_n`` at the third
+``clk_reg`` edge after assertion, or the fourth when the first edge misses
+the pin, and a pending request is answered only after both domains are out
+of reset.
+
+A register reset alone clears only the handshake state of the register
+port in both domains (``reg_ack``, the port registers, the main-side
+request synchronizer and the access state). Register contents, calibration
+and traffic are unaffected.
+
+The minimum length of each reset is derived from the longest chain of
+edges that it must drive. A main reset reaches the ``clk_reg`` side through
+``reg_mainrst_n``. The first ``clk_reg`` edge after assertion may miss the
+pin, the next two carry it through the synchronizer, and a fourth clears
+``reg_ack`` and withdraws a request that had already been acknowledged.
+The withdrawal must be registered before the main domain leaves reset, or
+the main side would perform that request a second time. All four edges
+fall within the reset only if it lasts four ``clk_reg`` periods (40 ns).
+The main domain itself needs one ``clk_main`` edge with ``main_rst_n`` low
+for the pipeline valid bits, FIFO pointers and state machines, which the
+synchronizer's two-edge release already provides. A register reset needs four ``clk_main`` edges on the
+main side by the same count, and the same 40 ns is used for it so that one
+rule covers both. The resulting minimum lengths are listed below, with
+both clocks running.
+
+==============  ============  ===============  ================
+Reset           Length        clk_reg cycles   clk_main cycles
+==============  ============  ===============  ================
+``rst_main_n``  40 ns         4                35
+``rst_reg_n``   40 ns         4                35
+==============  ============  ===============  ================
+
+35 ``clk_main`` cycles are 40.7 ns, the first whole count above 40 ns.
+
+----------------------------------------------------------------------
+7  Modes
+----------------------------------------------------------------------
+
+The block has the two modes listed below. Both use the same uncertainty of
+35 ps for setup and 8 ps for hold.
+
+=========  ============  ===========  ===========  ===========================
+Mode       ``clk_main``  ``clk_reg``  ``scan_en``  Timed
+=========  ============  ===========  ===========  ===========================
+``func``   1.16257 ns    10 ns        0            Functional paths and ports
+``shift``  10 ns         10 ns        1            Scan chains, clock gates
+=========  ============  ===========  ===========  ===========================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5 %
+OCV on cells and nets and 10 % on the macros, whose only view is typical.
+
+----------------------------------------------------------------------
+8  Scan
+----------------------------------------------------------------------
+
+Every functional flop becomes an SDFHx1 or SDFHx2 by a scripted swap,
+because the flow's own scan replacement fails on this kit. The flops are
+stitched into 16 chains, balanced to within one flop and ordered by
+placement, from ``scan_in[c]`` to ``scan_out[c]``. ``scan_out`` is tied low
+in the RTL and connected when the chains are stitched.
+
+The four flops of the two reset synchronizers are left out of the chains
+and of the balance count, because no ASAP7 scan flop has an asynchronous
+reset. The ``sync_2ff`` flops are scan flops. Each first stage is stitched
+directly before its own second stage, so it drives nothing but that flop,
+and no chain ends on a first stage.
+
+The chains that cross from ``clk_reg`` flops to ``clk_main`` flops have a
+lockup latch at the boundary, a DLLx1 clocked by ``clk_reg``, which holds
+the shifted bit through the high phase and absorbs the skew between the two
+trees. In shift mode both clocks run at 10 ns from the tester and are timed
+together, and the resets are held inactive. The chain length is the flop
+count divided by 16, set at the first synthesis.
+
+----------------------------------------------------------------------
+9  Floorplan
+----------------------------------------------------------------------
+
+9.1  Outline
+============
+
+The outline is an L. Its bounding box is W by H with W = 1.5 H, and the
+north-east corner, W/4 wide and 2H/5 tall, belongs to the fading-channel
+block. The L covers 0.9 W H = 1.35 H^2. At the starting utilization of
+53 %, with the standard cells of the synthesized netlist and the macros
+counted over the core,
+
+   1.35 H^2 = (A_cells + 13 x 16.72 x 84) / 0.53 = (A_cells + 18,258) / 0.53
+
+With the planned A_cells of 6,500 um^2 the core needs 46,713 um^2, so
+H = 186.0 um and W = 279.0 um. H is rounded up to 188 um, which leaves
+exactly 20 um between the two macro rows, and W to 282 um. The core is then
+47,714 um^2 at 51.9 % utilization. The corners of the L are listed below.
+
+=======  ==========  ==========
+Corner   x (um)      y (um)
+=======  ==========  ==========
+1        0           0
+2        282.0       0
+3        282.0       112.8
+4        211.5       112.8
+5        211.5       188.0
+6        0           188.0
+=======  ==========  ==========
+
+The first synthesis fixes A_cells, and the same formula then sets W and H.
+
+9.2  Macro rows
+===============
+
+The macros stand upright (16.72 um by 84 um) with their pins on one long
+edge, read data at the lower end and address and control at the upper end.
+They form facing pairs around channels of 15 um, wide enough for tap
+cells, and the backs of neighbouring pairs abut. R0 puts the pins on the
+west edge and MY on the east edge. The nominal places are listed below.
+The floorplan script snaps them to the grid.
+
+==============================  ======  ================  ==========
+Macro                           Orient  x (um)            y (um)
+==============================  ======  ================  ==========
+``u_bank0_row0``                MY      0 - 16.72         104 - 188
+Channel 0                       -       16.72 - 31.72     104 - 188
+``u_bank1_row0``                R0      31.72 - 48.44     104 - 188
+``u_bank0_row1``                MY      48.44 - 65.16     104 - 188
+Channel 1                       -       65.16 - 80.16     104 - 188
+``u_bank1_row1``                R0      80.16 - 96.88     104 - 188
+``u_bank0_row2``                MY      96.88 - 113.60    104 - 188
+Channel 2                       -       113.60 - 128.60   104 - 188
+``u_bank1_row2``                R0      128.60 - 145.32   104 - 188
+``u_bank0_row3``                MY      145.32 - 162.04   104 - 188
+Channel 3                       -       162.04 - 177.04   104 - 188
+``u_bank1_row3``                R0      177.04 - 193.76   104 - 188
+Pilot channel A                 -       153.40 - 168.40   0 - 84
+``u_pilot4``                    R0      168.40 - 185.12   0 - 84
+``u_pilot0``                    MY      185.12 - 201.84   0 - 84
+Pilot channel B                 -       201.84 - 216.84   0 - 84
+``u_pilot1``                    R0      216.84 - 233.56   0 - 84
+``u_pilot2``                    MY      233.56 - 250.28   0 - 84
+Pilot channel C                 -       250.28 - 265.28   0 - 84
+``u_pilot3``                    R0      265.28 - 282.00   0 - 84
+==============================  ======  ================  ==========
+
+The coefficient row is flush with the north and west edges and ends at
+193.76 um, west of the notch at 211.5 um. The pilot row is flush with the
+south and east edges. The rows share x between 153.4 um and 193.76 um,
+where only 188 - 2 x 84 = 20 um remain between them. That gap may hold
+routing and the mouths of the channels, nothing else.
+
+9.3  Unit regions
+=================
+
+The units are placed along the data flow, in the regions listed below.
+
+===================================  ============================================
+Logic                                Region
+===================================  ============================================
+Target input register, framing,      Foot of the notch's inner edge, near
+coefficient read decode              (211, 113)
+Broadcast stages                     Through the 20 um gap, westward
+Channel logic (bank multiplexer,     Coefficient channels 0 to 3
+capture register, macro drivers)
+Apply columns 0 to 2                 Under channels 0 to 2, y = 54 to 104
+Apply column 3                       West of x = 150, about 90 um from channel 3
+Serializer, FIFO, port register      West edge, y = 54 to 104
+Ready register                       Between the IFFT pins and the notch
+Pilot accumulator                    Pilot channels and the strip above them in
+                                     the east leg
+Inversion engine                     South-west band, x = 0 to 153, y = 0 to 54
+Register port and register file      Channel 0, upper part
+===================================  ============================================
+
+The floorplan script checks that no macro, channel or unit region overlaps
+another, and that the vertical budget holds wherever the rows share x.
+
+9.4  Pins
+=========
+
+Pins on vertical edges use M4 and M6, and pins on horizontal edges M5 and
+M7. They are placed by coordinates, because automatic pin placement is not
+reliable on a polygon die. The pin groups are listed below.
+
+=====================================  ====  ===================================
+Group                                  Pins  Place
+=====================================  ====  ===================================
+``tgt_*``                              35    Notch inner edge (x = 211.5), lower
+                                             end
+``ifft_*``                             35    West edge, y = 54 to 104
+``plt_*``                              35    South edge, mouth of pilot channel A
+``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, mouth of channel 0
+``clk_main``, ``rst_main_n``           2     South edge, west leg
+``scan_*``                             33    South edge, west leg
+=====================================  ====  ===================================
+
+9.5  Power grid
+===============
+
+Power uses follow-pin rails on M1 and M2, horizontal straps on M8 and
+vertical straps on M9, with stacked vias between them and down to the
+macros' M4 supply pins. The M9 straps are the block's supply pins. Signals
+are routed on M1 to M7.
+
+M8 runs parallel to the rails, so the rails are fed only where M9 crosses
+them. The M9 straps of both nets must therefore cross every macro channel,
+or the rows in a channel are left unfed. The planned M9 pitch is 10.8 um
+per net, VDD and VSS 5.4 um apart, so any 15 um channel holds at least one
+strap of each net whatever the offset. A rail segment between two feeds is
+then at most 10.8 um long. With the logic power estimated at 100 mW, such a
+segment of M1 and M2 rails drops about 0.5 mV, which leaves most of the
+2.5 % (17.5 mV at 0.7 V) for the straps, the via stacks and the macros,
+each taken at 3 mW. The IR-drop run sets the final widths and pitches.
+
+----------------------------------------------------------------------
+10  Clock tree
+----------------------------------------------------------------------
+
+``clk_main`` enters on the south edge of the west leg and ``clk_reg`` on
+the north edge at channel 0, close to the register port. The port
+registers of each link sit next to their pins on short branches, so their
+clock arrival stays near the mean.
+
+A macro input needs 50 ps of hold at all corners. With 8 ps of hold
+uncertainty a launching flop must give 58 ps, but at FF it gives about
+31 ps, so each of the 1,666 timed macro inputs would need delay
+(8 coefficient macros with 8 address, 112 data and 2 control pins, and 5
+pilot macros with 8, 128 and 2). The macro clock pins therefore hang on the
+register tree, with their arrival advanced by about 40 ps at FF, which
+covers the 27 ps shortfall and the OCV of the branches that the two clocks
+do not share. The advance costs the same on the setup of paths into the
+macros, which have over 400 ps of slack (section 11), and gives it back on
+the read-data paths.
+
+----------------------------------------------------------------------
+11  Timing budget
+----------------------------------------------------------------------
+
+11.1  Register to register
+==========================
+
+The budget of a register-to-register path at SS is derived below from the
+SDFHx1 figures of the kit at a typical slew and load.
+
+=============================================  ==========
+Item                                           ps
+=============================================  ==========
+Period                                         1,162.6
+Setup uncertainty                              -35
+Clock to output, derated                       -100
+Setup                                          -35
+Clock OCV on the branches not shared           -15
+Left for logic and wire, derated               about 980
+=============================================  ==========
+
+Of this, 40 ps are kept as ECO margin on the multiplier, coefficient and
+long-wire paths (section 12). SLVT cells may make up at most 32 % of all
+cells, and LVT is unrestricted.
+
+11.2  Long wires
+================
+
+The long paths of the floorplan are listed below. A buffered route on M4
+to M7 costs about 1.7 ps/um at SS, which is the figure behind the 500 ps
+of the address path.
+
+================================================  ==========  ======  ===============
+Path                                              Length      Stages  Estimate
+================================================  ==========  ======  ===============
+Macro output, bank multiplexer, capture register  In channel  1       240 ps macro,
+                                                                      about 350 ps
+Capture register to column operand register       Up to 90    1       About 155 ps
+                                                  um
+Input register to macro address pins              Up to 260   1       About 500 ps
+                                                  um                  with 55 ps
+                                                                      setup
+Input register to the farthest column             About 190   3       About 110 ps
+                                                  um                  per stage
+Columns to serializer                             Up to 160   1       About 270 ps
+                                                  um
+``inv`` write data to macro data pins             90 to 250   2       About 215 ps
+                                                  um                  per stage
+Pilot row to ``inv``                              Up to 130   1       About 220 ps
+                                                  um
+``ifft_ready`` to the ready register              About 80    1       Within 607 ps
+                                                  um
+``tgt_valid``, ``tgt_first`` to the ready         About 160   1       Within 717 ps
+register                                          um
+================================================  ==========  ======  ===============
+
+11.3  Ports
+===========
+
+Every port is registered at the port except ``ifft_ready``, which controls
+the port register hold and the FIFO read in the same cycle. ``tgt_valid``
+and ``tgt_first`` also reach the ready register directly, because its next
+value depends on the bin position after the current edge. The ready
+register therefore has port paths from both links. It is placed between
+the two pin groups, nearer the IFFT pins because ``ifft_ready`` has the
+smaller budget, which leaves both paths about the same slack. ``tgt_ready``, ``plt_ready`` and ``reg_ack``
+pass one AND gate with their domain's reset after the register. The time left inside the block for each port path is
+the period minus the port delay and the setup uncertainty, as listed below.
+
+==========================  ===========  ========
+Ports                       Port delay   Left
+==========================  ===========  ========
+``tgt_*``                   410 ps       717 ps
+``ifft_*``, ``ifft_ready``  520 ps       607 ps
+``plt_*``                   580 ps       547 ps
+``reg_*``                   5 ns         4.96 ns
+==========================  ===========  ========
+
+----------------------------------------------------------------------
+12  ECO margin
+----------------------------------------------------------------------
+
+After the first sign-off a kit update arrives. It bans every SLVT cell
+below x1 drive (the sizes xp2 to xp75) and the full-adder and
+majority cells in every Vt (FAx1, MAJIxp5, MAJx2 and MAJx3). It raises the
+wire capacitance per unit length by 12 % on M1 to M3 and by 8 % on M4 to
+M7, in both the layer RC of the flow and the extraction rules. The frozen
+design is built and signed off with the kit as it stood, and the update
+enters only through the ECO.
+
+The frozen design keeps at least 40 ps of setup slack at SS on the
+multiplier paths, the coefficient paths and the long wires of section 11.
+The margin is derived from the two changes. The wire share of the 500 ps
+address path is about 445 ps, and 8 % more capacitance adds about 35 ps to
+it. A multiplier stage passes two or three adder levels, and replacing each
+banned adder by a group of permitted gates adds 10 to 15 ps per level,
+which is up to 40 ps per stage. The core keeps its planned white space for
+the larger replacements.
+
+The ECO is a script on the signed-off database. It replaces each banned
+instance by an equivalent group of permitted cells, places and routes the
+changes incrementally, and repairs timing under the new layer RC and
+extraction rules. It is signed off by ``signoff/albion_ota_eco.toml`` under
+the same limits, with a ``[frozen]`` table that compares it with the
+signed-off layout. The flow's stock list of cells not to use already
+excludes the cells below x1, so most of the ECO is expected to be adders.
+
+----------------------------------------------------------------------
+13  Figures set at the first synthesis
+----------------------------------------------------------------------
+
+The figures below can only be measured on the synthesized netlist. Each is
+given with its planned value and is set at the first synthesis.
+
+==================================  ====================  ====================================
+Figure                              Planned               Measured
+==================================  ====================  ====================================
+Standard cell area A_cells          6,500 um^2            Set at the first synthesis
+Outline W x H                       282 x 188 um          Set at the first synthesis
+Logic instances, total              50,000                Set at the first synthesis
+``apply``                           23,000                Set at the first synthesis
+``inv``                             17,000                Set at the first synthesis
+Other units together                10,000                Set at the first synthesis
+``INV_LANES``                       1                     Set at the first synthesis
+Flops, and chain length             No plan               Set at the first synthesis
+SLVT share                          At most 32 %          Set at the first synthesis
+Banned cells for the ECO            Adders only           Set at the first synthesis
+==================================  ====================  ====================================
+
+Logic instances count the synthesized netlist with buffers and ties aside.
+``INV_LANES`` is 1 or 2, whichever comes nearest 50,000 logic instances.
+The placed count, with hold and repair buffers, is reported beside it.
