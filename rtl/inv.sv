@@ -35,189 +35,75 @@ module inv #(
 
   typedef enum logic [2:0] {
     IDLE,
-    WAIT_PILOT,
-    LOAD,
+    FETCH,
+    NORMALIZE,
     RUN,
     FINISH
   } state_t;
 
   state_t     state;
   logic [7:0] subband;
-  logic [3:0] load_count;
+  logic [4:0] count;
   logic       run_end;
   logic       format_start;
   logic       format_reading;
   logic [4:0] format_index;
   logic       sat_run;
+  logic       fetch_next;
+  logic [3:0] normalize_count;
+  logic [4:0] normalize_index;
 
-  // ------------------------------------------------------------------
-  // Pilot word read and exponent
-  // ------------------------------------------------------------------
+  logic [47:0] entries [32];
+  logic [31:0] pending;
 
-  logic               arrive;
-  logic               captured;
-  logic               pilot_ready;
-  logic               pilot_clk;
-  logic [639:0]       pilot_q;
-  logic [19:0]        magnitude;
-  logic signed [5:0]  exponent;
-  logic signed [5:0]  exponent_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inv_rd_en   <= 1'b0;
-      arrive      <= 1'b0;
-      captured    <= 1'b0;
-      pilot_ready <= 1'b0;
-    end else begin
-      inv_rd_en <= (state == IDLE && refresh_start) || (state == LOAD && load_count == 4'd15 && subband != 8'd255);
-      arrive    <= inv_rd_en;
-      captured  <= arrive;
-      if (captured) begin
-        pilot_ready <= 1'b1;
-      end else if (state == LOAD) begin
-        pilot_ready <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      inv_rd_addr <= 8'd0;
-    end else if (state == LOAD) begin
-      inv_rd_addr <= subband + 8'd1;
-    end
-  end
-
-  clock_gate u_pilot_gate (
-    .clk         (clk),
-    .enable      (arrive),
-    .test_enable (scan_en),
-    .gated_clk   (pilot_clk)
-  );
-
-  always_ff @(posedge pilot_clk) begin
-    pilot_q <= pst_rd_data;
-  end
-
-  // One's complement magnitudes share the bit length of the true maximum closely
-  // enough and need no adders.
-  always_comb begin
-    magnitude = 20'd0;
-    for (int n = 0; n < 32; n++) begin
-      magnitude = magnitude | (pilot_q[20*n +: 20] ^ {20{pilot_q[20*n + 19]}});
-    end
-  end
-
-  always_comb begin
-    exponent = -6'sd17;
-    for (int b = 0; b < 20; b++) begin
-      if (magnitude[b]) begin
-        exponent = 6'(b + 1 - 17);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (captured) begin
-      exponent_q <= exponent;
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Lambda and format shift of the sub-band
-  // ------------------------------------------------------------------
-
-  logic signed [6:0]  level;
-  logic signed [7:0]  lambda_shift;
-  logic        [37:0] lambda_left;
-  logic        [15:0] lambda_right;
-  logic        [21:0] lambda_value;
-  logic        [21:0] lambda_gram;
-  logic signed [6:0]  shift_work;
-
-  assign level        = 7'(cal_log2n) - 7'(cal_shift) - 7'(exponent_q);
-  assign lambda_shift = 8'(level) + 8'(level) + 8'sd2;
-  assign lambda_left  = 38'(cal_lambda) << lambda_shift[4:0];
-  assign lambda_right = cal_lambda >> (-lambda_shift);
-
-  always_comb begin
-    if (lambda_shift[7]) begin
-      lambda_value = (lambda_shift < -8'sd16) ? 22'd0 : 22'(lambda_right);
-    end else if (lambda_shift > 8'sd21 || lambda_left[37:22] != 16'd0) begin
-      lambda_value = (cal_lambda == 16'd0) ? 22'd0 : 22'h3FFFFF;
-    end else begin
-      lambda_value = lambda_left[21:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == LOAD) begin
-      lambda_gram <= lambda_value;
-      shift_work  <= level - 7'sd7;
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Load A^H into the right half
-  // ------------------------------------------------------------------
-
-  logic [39:0]        load_sample;
-  logic signed [23:0] load_re;
-  logic signed [23:0] load_im;
-  logic signed [23:0] norm_re;
-  logic signed [23:0] norm_im;
-  logic [47:0]        load_data;
-  logic [4:0]         load_index;
-  logic               load_en;
-
-  assign load_sample = pilot_q[40*{load_count[1:0], load_count[3:2]} +: 40];
-  assign load_re     = 24'(signed'(load_sample[39:20]));
-  assign load_im     = 24'(signed'(load_sample[19:0]));
-  assign norm_re     = exponent_q[5] ? (load_re <<< (-exponent_q)) : (load_re >>> exponent_q);
-  assign norm_im     = exponent_q[5] ? (load_im <<< (-exponent_q)) : (load_im >>> exponent_q);
-  assign load_data   = {norm_re, 24'sd0 - norm_im};
-  assign load_index  = {load_count[3:2], 1'b1, load_count[1:0]};
-  assign load_en     = (state == LOAD);
+  logic [4:0]  read_f_index [LANES];
+  logic [4:0]  read_v_index [LANES];
+  logic [47:0] read_f       [LANES];
+  logic [47:0] read_v       [LANES];
 
   // ------------------------------------------------------------------
   // Control
   // ------------------------------------------------------------------
 
+  assign format_start = (state == RUN) && run_end;
+  assign fetch_next   = format_start && subband != 8'd255;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
       subband      <= 8'd0;
-      load_count   <= 4'd0;
+      count        <= 5'd0;
       refresh_busy <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
+          count <= 5'd0;
           if (refresh_start) begin
-            state        <= WAIT_PILOT;
+            state        <= FETCH;
             subband      <= 8'd0;
             refresh_busy <= 1'b1;
           end
         end
-        WAIT_PILOT: begin
-          if (pilot_ready) begin
-            state      <= LOAD;
-            load_count <= 4'd0;
+        FETCH: begin
+          count <= count + 5'd1;
+          if (count == 5'd17) begin
+            state <= NORMALIZE;
+            count <= 5'd0;
           end
         end
-        LOAD: begin
-          load_count <= load_count + 4'd1;
-          if (load_count == 4'd15) begin
+        NORMALIZE: begin
+          count <= count + 5'd1;
+          if (count == 5'd17) begin
             state <= RUN;
+            count <= 5'd0;
           end
         end
         RUN: begin
-          if (run_end && subband == 8'd255) begin
+          if (fetch_next) begin
+            state   <= FETCH;
+            subband <= subband + 8'd1;
+          end else if (format_start) begin
             state <= FINISH;
-          end else if (run_end && pilot_ready) begin
-            state      <= LOAD;
-            load_count <= 4'd0;
-            subband    <= subband + 8'd1;
           end
         end
         FINISH: begin
@@ -233,36 +119,171 @@ module inv #(
     end
   end
 
-  assign format_start = (state == RUN) && run_end && (subband == 8'd255 || pilot_ready);
+  // ------------------------------------------------------------------
+  // Pilot word reads, one entry per read
+  // ------------------------------------------------------------------
+
+  // The word of the sub-band is read once for each of its 16 entries, so
+  // that only the selected 40 bits are registered.
+  logic        arrive;
+  logic [3:0]  arrive_count;
+  logic        load_valid;
+  logic [4:0]  load_index;
+  logic [39:0] load_sample;
+  logic [3:0]  select;
+
+  assign inv_rd_addr = subband;
+  assign select      = {arrive_count[1:0], arrive_count[3:2]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_rd_en  <= 1'b0;
+      arrive     <= 1'b0;
+      load_valid <= 1'b0;
+    end else begin
+      inv_rd_en  <= (state == IDLE && refresh_start) || fetch_next || (state == FETCH && count < 5'd15);
+      arrive     <= inv_rd_en;
+      load_valid <= arrive || (state == NORMALIZE && count != 5'd0 && count <= 5'd16);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inv_rd_en) begin
+      arrive_count <= (state == FETCH) ? count[3:0] : 4'd0;
+    end
+  end
+
+  // Raw sums first, then read back through the value port and normalized.
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      load_sample <= pst_rd_data[40*select +: 40];
+      load_index  <= {arrive_count[3:2], 1'b1, arrive_count[1:0]};
+    end else if (state == NORMALIZE) begin
+      load_sample <= {read_v[0][43:24], read_v[0][19:0]};
+      load_index  <= normalize_index;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Exponent and normalization
+  // ------------------------------------------------------------------
+
+  logic [19:0]       magnitude;
+  logic signed [5:0] exponent;
+  logic signed [5:0] exponent_q;
+  logic signed [5:0] load_exponent;
+
+  // One's complement magnitudes share the bit length of the true maximum closely
+  // enough and need no adders.
+  always_ff @(posedge clk) begin
+    if (state != FETCH) begin
+      magnitude <= 20'd0;
+    end else if (load_valid) begin
+      magnitude <= magnitude | (load_sample[39:20] ^ {20{load_sample[39]}})
+                             | (load_sample[19:0] ^ {20{load_sample[19]}});
+    end
+  end
+
+  always_comb begin
+    exponent = -6'sd17;
+    for (int b = 0; b < 20; b++) begin
+      if (magnitude[b]) begin
+        exponent = 6'(b + 1 - 17);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == NORMALIZE && count == 5'd0) begin
+      exponent_q <= exponent;
+    end
+  end
+
+  assign normalize_count = 4'(count - 5'd1);
+  assign normalize_index = {normalize_count[3:2], 1'b1, normalize_count[1:0]};
+  assign load_exponent   = (state == NORMALIZE) ? exponent_q : 6'sd0;
+
+  logic signed [23:0] load_re;
+  logic signed [23:0] load_im;
+  logic signed [23:0] norm_re;
+  logic signed [23:0] norm_im;
+  logic [47:0]        load_data;
+  logic               load_en;
+
+  assign load_re   = 24'(signed'(load_sample[39:20]));
+  assign load_im   = 24'(signed'(load_sample[19:0]));
+  assign norm_re   = load_exponent[5] ? (load_re <<< (-load_exponent)) : (load_re >>> load_exponent);
+  assign norm_im   = load_exponent[5] ? (load_im <<< (-load_exponent)) : (load_im >>> load_exponent);
+  assign load_data = {norm_re, (state == NORMALIZE) ? 24'sd0 - norm_im : norm_im};
+  assign load_en   = load_valid;
+
+  // ------------------------------------------------------------------
+  // Lambda and format shift of the sub-band
+  // ------------------------------------------------------------------
+
+  logic signed [6:0]  level;
+  logic signed [7:0]  lambda_shift;
+  logic        [37:0] lambda_left;
+  logic        [15:0] lambda_right;
+  logic        [21:0] lambda_value;
+  logic        [21:0] lambda_gram;
+  logic signed [6:0]  shift_work;
+
+  always_ff @(posedge clk) begin
+    level <= 7'(cal_log2n) - 7'(cal_shift) - 7'(exponent_q);
+  end
+
+  assign lambda_shift = 8'(level) + 8'(level) + 8'sd2;
+  assign lambda_left  = 38'(cal_lambda) << lambda_shift[4:0];
+  assign lambda_right = cal_lambda >> (-lambda_shift);
+
+  always_comb begin
+    if (lambda_shift[7]) begin
+      lambda_value = (lambda_shift < -8'sd16) ? 22'd0 : 22'(lambda_right);
+    end else if (lambda_shift > 8'sd21 || lambda_left[37:22] != 16'd0) begin
+      lambda_value = (cal_lambda == 16'd0) ? 22'd0 : 22'h3FFFFF;
+    end else begin
+      lambda_value = lambda_left[21:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == NORMALIZE) begin
+      lambda_gram <= lambda_value;
+      shift_work  <= level - 7'sd7;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Register file of [G | A^H], one clock gate per entry
   // ------------------------------------------------------------------
 
-  logic [47:0] entries [32];
-  logic [31:0] pending;
-
-  logic [4:0]  read_f_index [LANES];
-  logic [4:0]  read_v_index [LANES];
-  logic [4:0]  read_a_index [LANES];
-  logic [47:0] read_f       [LANES];
-  logic [47:0] read_v       [LANES];
-  logic [47:0] read_a       [LANES];
 
   logic        write_en     [LANES];
   logic [4:0]  write_index  [LANES];
   logic [47:0] write_data   [LANES];
-  logic        mirror_en    [LANES];
-  logic [4:0]  mirror_index [LANES];
-  logic [47:0] mirror_data  [LANES];
   logic        pivot_write  [LANES];
   logic        lane_sat     [LANES];
   logic        lane_busy    [LANES];
 
+  logic        bus_en       [LANES];
+  logic [4:0]  bus_index    [LANES];
+  logic [47:0] bus_data     [LANES];
+
   for (genvar l = 0; l < LANES; l++) begin : g_read
     assign read_f[l] = entries[read_f_index[l]];
     assign read_v[l] = entries[read_v_index[l]];
-    assign read_a[l] = entries[read_a_index[l]];
+  end
+
+  // Loads use the write bus of lane 0, which is idle then.
+  assign bus_en[0]    = load_en || write_en[0];
+  assign bus_index[0] = load_en ? load_index : write_index[0];
+  assign bus_data[0]  = load_en ? load_data : write_data[0];
+
+  for (genvar l = 1; l < LANES; l++) begin : g_bus
+    assign bus_en[l]    = write_en[l];
+    assign bus_index[l] = write_index[l];
+    assign bus_data[l]  = write_data[l];
   end
 
   for (genvar n = 0; n < 32; n++) begin : g_entry
@@ -273,19 +294,11 @@ module inv #(
 
     always_comb begin
       hit  = 1'b0;
-      data = 48'd0;
-      if (n % 8 >= 4 && load_en && load_index == 5'(n)) begin
-        hit  = 1'b1;
-        data = load_data;
-      end
+      data = bus_data[0];
       for (int l = 0; l < LANES; l++) begin
-        if (write_en[l] && write_index[l] == 5'(n)) begin
+        if (bus_en[l] && bus_index[l] == 5'(n)) begin
           hit  = 1'b1;
-          data = data | write_data[l];
-        end
-        if (n % 8 < 4 && mirror_en[l] && mirror_index[l] == 5'(n)) begin
-          hit  = 1'b1;
-          data = data | mirror_data[l];
+          data = bus_data[l];
         end
       end
     end
@@ -329,7 +342,7 @@ module inv #(
   inv_recip u_recip (
     .clk        (clk),
     .rst_n      (rst_n),
-    .clear      (load_en),
+    .clear      (state != RUN),
     .start      (pivot_start),
     .pivot      (pivot_value),
     .recip      (recip),
@@ -354,6 +367,7 @@ module inv #(
   logic [2:0] last_col;
   logic       issue;
   logic       lane_ready [LANES];
+  logic       lane_free  [LANES];
 
   assign last_col = 3'd6 - 3'(step);
   assign block[0] = block_q;
@@ -425,6 +439,8 @@ module inv #(
     logic        pivot;
     logic        hazard;
     logic [47:0] factor;
+    logic        accum_read;
+    logic [4:0]  accum_index;
 
     assign entry = 4'(group * LANES + l);
 
@@ -492,9 +508,9 @@ module inv #(
     assign dest_index[l]   = dest;
     assign mirror_issue[l] = {q, 1'b0, p};
     assign diag_issue[l]   = (p == q);
-    assign lane_ready[l]   = !hazard;
-    assign read_f_index[l] = (l == 0 && format_reading) ? format_index : f_index;
-    assign read_v_index[l] = v_index;
+    assign lane_ready[l]   = !hazard && lane_free[l];
+    assign read_f_index[l] = (l == 0 && format_reading) ? format_index : accum_read ? accum_index : f_index;
+    assign read_v_index[l] = (l == 0 && state == NORMALIZE) ? normalize_index : v_index;
     assign factor          = (kind == KIND_SCALE) ? {1'b0, recip, 24'd0} : read_f[l];
 
     inv_lane u_lane (
@@ -513,14 +529,13 @@ module inv #(
       .factor       (factor),
       .value        (read_v[l]),
       .lambda_gram  (lambda_gram),
-      .accum_index  (read_a_index[l]),
-      .accum        (read_a[l]),
+      .ready        (lane_free[l]),
+      .accum_read   (accum_read),
+      .accum_index  (accum_index),
+      .accum        (read_f[l]),
       .write_en     (write_en[l]),
       .write_index  (write_index[l]),
       .write_data   (write_data[l]),
-      .mirror_en    (mirror_en[l]),
-      .mirror_index (mirror_index[l]),
-      .mirror_data  (mirror_data[l]),
       .pivot_write  (pivot_write[l]),
       .saturated    (lane_sat[l]),
       .busy         (lane_busy[l])
@@ -550,9 +565,6 @@ module inv #(
       end
       if (write_en[l]) begin
         pending_clear[write_index[l]] = 1'b1;
-      end
-      if (mirror_en[l]) begin
-        pending_clear[mirror_index[l]] = 1'b1;
       end
       lanes_busy = lanes_busy || lane_busy[l];
       lanes_sat  = lanes_sat || lane_sat[l];

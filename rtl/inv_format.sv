@@ -24,17 +24,17 @@ module inv_format (
   // ------------------------------------------------------------------
 
   logic [3:0] count;
-  logic [2:0] valid;
-  logic [3:0] entry_q [3];
+  logic [1:0] valid;
+  logic [3:0] entry_q [2];
   logic [7:0] subband_q;
-  logic [6:0] shift_q;
+  logic [5:0] right;
   logic       sat_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       count   <= 4'd0;
-      valid   <= 3'd0;
+      valid   <= 2'd0;
     end else begin
       if (start) begin
         reading <= 1'b1;
@@ -45,18 +45,18 @@ module inv_format (
           reading <= 1'b0;
         end
       end
-      valid <= {valid[1:0], reading};
+      valid <= {valid[0], reading};
     end
   end
 
+  // Left shifts beyond 14 saturate every nonzero value, so they are capped there.
   always_ff @(posedge clk) begin
     if (start) begin
       subband_q <= subband;
-      shift_q   <= shift;
+      right     <= (signed'(shift) > 7'sd14) ? 6'd0 : 6'(7'sd14 - signed'(shift));
     end
     entry_q[0] <= count;
     entry_q[1] <= entry_q[0];
-    entry_q[2] <= entry_q[1];
   end
 
   assign read_index = {count[3:2], 1'b1, count[1:0]};
@@ -65,55 +65,57 @@ module inv_format (
   // Undo (1 - j) and the common scale
   // ------------------------------------------------------------------
 
+  // Every shift is done as a right shift of t 2^15 by 14 - u, and the
+  // last bit is kept for rounding half up.
   logic signed [23:0] x_re;
   logic signed [23:0] x_im;
   logic signed [24:0] t_re;
   logic signed [24:0] t_im;
+  logic signed [39:0] y_re;
+  logic signed [39:0] y_im;
+  logic signed [15:0] low_re;
+  logic signed [15:0] low_im;
+  logic               fits_re;
+  logic               fits_im;
+  logic               negative_re;
+  logic               negative_im;
 
   always_ff @(posedge clk) begin
     x_re <= read_data[47:24];
     x_im <= read_data[23:0];
-    t_re <= 25'(x_re) - 25'(x_im);
-    t_im <= 25'(x_re) + 25'(x_im);
   end
 
-  logic signed [6:0]  right;
-  logic        [3:0]  left;
-  logic signed [39:0] scaled_re;
-  logic signed [39:0] scaled_im;
-  logic signed [39:0] half;
-
-  // Left shifts beyond 14 saturate every nonzero value, so they are capped there.
-  assign right = -shift_q;
-  assign left  = (shift_q > 7'sd14) ? 4'd14 : shift_q[3:0];
-  assign half  = 40'sd1 <<< (right - 7'sd1);
-
-  always_comb begin
-    if (shift_q[6]) begin
-      scaled_re = (40'(t_re) + half) >>> right;
-      scaled_im = (40'(t_im) + half) >>> right;
-    end else begin
-      scaled_re = 40'(t_re) <<< left;
-      scaled_im = 40'(t_im) <<< left;
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Saturate to 14 bits
-  // ------------------------------------------------------------------
-
-  logic [13:0] coef_re;
-  logic [13:0] coef_im;
-  logic        over_re;
-  logic        over_im;
-
-  assign over_re = (scaled_re[39:13] != {27{scaled_re[39]}});
-  assign over_im = (scaled_im[39:13] != {27{scaled_im[39]}});
+  assign t_re = 25'(x_re) - 25'(x_im);
+  assign t_im = 25'(x_re) + 25'(x_im);
+  assign y_re = signed'({t_re, 15'd0}) >>> right;
+  assign y_im = signed'({t_im, 15'd0}) >>> right;
 
   always_ff @(posedge clk) begin
-    coef_re <= over_re ? (scaled_re[39] ? 14'h2000 : 14'h1FFF) : scaled_re[13:0];
-    coef_im <= over_im ? (scaled_im[39] ? 14'h2000 : 14'h1FFF) : scaled_im[13:0];
+    low_re      <= y_re[15:0];
+    low_im      <= y_im[15:0];
+    fits_re     <= (y_re[39:15] == {25{y_re[15]}});
+    fits_im     <= (y_im[39:15] == {25{y_im[15]}});
+    negative_re <= y_re[39];
+    negative_im <= y_im[39];
   end
+
+  // ------------------------------------------------------------------
+  // Round and saturate to 14 bits
+  // ------------------------------------------------------------------
+
+  logic signed [16:0] round_re;
+  logic signed [16:0] round_im;
+  logic [13:0]        coef_re;
+  logic [13:0]        coef_im;
+  logic               over_re;
+  logic               over_im;
+
+  assign round_re = (17'(low_re) + 17'sd1) >>> 1;
+  assign round_im = (17'(low_im) + 17'sd1) >>> 1;
+  assign over_re  = !fits_re || (round_re[16:13] != {4{round_re[16]}});
+  assign over_im  = !fits_im || (round_im[16:13] != {4{round_im[16]}});
+  assign coef_re  = over_re ? (negative_re ? 14'h2000 : 14'h1FFF) : round_re[13:0];
+  assign coef_im  = over_im ? (negative_im ? 14'h2000 : 14'h1FFF) : round_im[13:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,17 +128,16 @@ module inv_format (
   end
 
   // ------------------------------------------------------------------
-  // Row assembly and write register
+  // Row assembly, the write data is valid with coef_wr_en only
   // ------------------------------------------------------------------
 
-  logic [83:0] row_q;
-  logic [3:0]  entry_out;
+  logic [3:0] entry_out;
 
-  assign entry_out = entry_q[2];
+  assign entry_out = entry_q[1];
 
   always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      row_q <= {coef_re, coef_im, row_q[83:28]};
+    if (valid[1]) begin
+      coef_wr_data <= {coef_re, coef_im, coef_wr_data[111:28]};
     end
   end
 
@@ -146,17 +147,16 @@ module inv_format (
       coef_wr_last <= 1'b0;
       coef_sat     <= 1'b0;
     end else begin
-      coef_wr_en   <= valid[2] && entry_out[1:0] == 2'd3;
-      coef_wr_last <= valid[2] && entry_out == 4'd15 && subband_q == 8'd255;
-      coef_sat     <= valid[2] && entry_out == 4'd15 && sat_q;
+      coef_wr_en   <= valid[1] && entry_out[1:0] == 2'd3;
+      coef_wr_last <= valid[1] && entry_out == 4'd15 && subband_q == 8'd255;
+      coef_sat     <= valid[1] && entry_out == 4'd15 && (sat_q || over_re || over_im);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid[2] && entry_out[1:0] == 2'd3) begin
+    if (valid[1] && entry_out[1:0] == 2'd3) begin
       coef_wr_row  <= entry_out[3:2];
       coef_wr_addr <= subband_q;
-      coef_wr_data <= {coef_re, coef_im, row_q};
     end
   end
 

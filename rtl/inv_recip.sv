@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// inv_recip.sv - radix-4 reciprocal of the real pivot
+// inv_recip.sv - radix-2 reciprocal of the real pivot
 // ------------------------------------------------------------------
 module inv_recip (
   input  logic        clk,
@@ -19,14 +19,14 @@ module inv_recip (
 
   logic        normalizing;
   logic        dividing;
-  logic [3:0]  iteration;
+  logic [4:0]  iteration;
   logic [23:0] pivot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       normalizing <= 1'b0;
       dividing    <= 1'b0;
-      iteration   <= 4'd0;
+      iteration   <= 5'd0;
       done_count  <= 3'd0;
       bad         <= 1'b0;
     end else if (start) begin
@@ -35,10 +35,10 @@ module inv_recip (
       normalizing <= 1'b0;
       bad         <= bad || pivot_q[23] || pivot_q == 24'd0;
       dividing    <= 1'b1;
-      iteration   <= 4'd11;
+      iteration   <= 5'd22;
     end else if (dividing) begin
-      iteration <= iteration - 4'd1;
-      if (iteration == 4'd0) begin
+      iteration <= iteration - 5'd1;
+      if (iteration == 5'd0) begin
         dividing   <= 1'b0;
         done_count <= done_count + 3'd1;
       end
@@ -74,53 +74,27 @@ module inv_recip (
   assign mantissa = magnitude << lead;
 
   // ------------------------------------------------------------------
-  // Division of 2^45 - 1 by the mantissa, two bits per cycle
+  // Division of 2^45 - 1 by the mantissa, one bit per cycle
   // ------------------------------------------------------------------
 
-  logic [24:0] divisor1;
-  logic [24:0] divisor2;
-  logic [24:0] divisor3;
+  logic [22:0] divisor;
   logic [22:0] remainder;
   logic [22:0] quotient;
-  logic [24:0] partial;
-  logic [25:0] diff1;
-  logic [25:0] diff2;
-  logic [25:0] diff3;
-  logic [22:0] remainder_next;
-  logic [1:0]  digit;
+  logic [23:0] partial;
+  logic [24:0] difference;
 
-  assign partial = {remainder, 2'b11};
-  assign diff1   = {1'b0, partial} - {1'b0, divisor1};
-  assign diff2   = {1'b0, partial} - {1'b0, divisor2};
-  assign diff3   = {1'b0, partial} - {1'b0, divisor3};
-
-  always_comb begin
-    if (!diff3[25]) begin
-      digit          = 2'd3;
-      remainder_next = diff3[22:0];
-    end else if (!diff2[25]) begin
-      digit          = 2'd2;
-      remainder_next = diff2[22:0];
-    end else if (!diff1[25]) begin
-      digit          = 2'd1;
-      remainder_next = diff1[22:0];
-    end else begin
-      digit          = 2'd0;
-      remainder_next = partial[22:0];
-    end
-  end
+  assign partial    = {remainder, 1'b1};
+  assign difference = {1'b0, partial} - {2'b00, divisor};
 
   always_ff @(posedge clk) begin
     if (normalizing) begin
-      divisor1  <= {2'b00, mantissa};
-      divisor2  <= {1'b0, mantissa, 1'b0};
-      divisor3  <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
-      remainder <= 23'h1FFFFF;
+      divisor   <= mantissa;
+      remainder <= 23'h3FFFFF;
       quotient  <= 23'd0;
       zeros     <= lead;
     end else if (dividing) begin
-      remainder <= remainder_next;
-      quotient  <= {quotient[20:0], digit};
+      remainder <= difference[24] ? partial[22:0] : difference[22:0];
+      quotient  <= {quotient[21:0], !difference[24]};
     end
   end
 
