@@ -245,4 +245,16 @@ module albion_ota (
         .refresh_busy  (refresh_busy)
     );
 
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    // Pilot store users take turns, so its macros see one access a cycle
+    always @(posedge clk_main) begin
+        if (main_rst_n) begin
+            pilot_single_user: assert (!((acc_rd_en || acc_wr_en) && inv_rd_en));
+            pilot_read_or_write: assert (!(acc_rd_en && acc_wr_en));
+        end
+    end
+
 endmodule

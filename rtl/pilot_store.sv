@@ -72,14 +72,4 @@ module pilot_store (
         .rdata (pst_rd_data[639:512])
     );
 
-    // ------------------------------------------------------------------
-    // Assertions
-    // ------------------------------------------------------------------
-
-    // Case equality keeps the unknown enables before reset from failing
-    always @(posedge clk) begin
-        one_user: assert (!(acc_access === 1'b1 && inv_rd_en === 1'b1));
-        read_or_write: assert (!(acc_rd_en === 1'b1 && acc_wr_en === 1'b1));
-    end
-
 endmodule
