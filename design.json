@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/albion_ota_func.sdc",
-      "constraints/albion_ota_shift.sdc"
+      "constraints/albion_ota_func.sdc"
     ]
   },
   "goal": {

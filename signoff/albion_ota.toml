@@ -40,3 +40,78 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, so scan_in and scan_out are connected only in the layout"
+
+# ------------------------------------------------------------------
+# Ports outside the links
+# ------------------------------------------------------------------
+
+# Clocks, resets and scan enable come from the chip's own buffers
+[[timing.port]]
+name    = "clk_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = "rst_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan data at half the clk_main period while the chains are idle
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.581]
+output_ns = [0.0, 0.581]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Scan data at half the 100 MHz tester period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# ------------------------------------------------------------------
+# Link budgets during scan shift
+# ------------------------------------------------------------------
+
+# The links keep their functional budgets in shift, so the same figures bind there
+[[timing.port]]
+name      = "tgt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "plt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.580]
+output_ns = [0.0, 0.580]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "ifft_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4

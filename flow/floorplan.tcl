@@ -1,0 +1,198 @@
+# ------------------------------------------------------------------
+# floorplan.tcl - L outline, macros, pins, taps and power grid
+# ------------------------------------------------------------------
+
+set stage_input $::env(FLOW_BUILD)/1_synth.odb
+source $::env(FLOW_SOURCE)/load.tcl
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==================================================================
+# Outline
+# ==================================================================
+# The core is sized from the synthesized cell area and the macros at 53% starting utilization, with H on the
+# row grid and W on the site grid.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set utilization 0.53
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+
+# The coefficient row sits flush with the north edge on the M4 track grid (0.048 um), which sets H to that grid.
+# The die is the core grown by 2.16 um, so that the edge rails keep their stacked vias inside the die.
+set macro_width  16.72
+set macro_height 84.0
+set margin       2.16
+
+set height  [expr {round((sqrt($core_area / 1.35) - $macro_height) / 0.048) * 0.048 + $macro_height}]
+set width   [expr {round(1.5 * $height / 0.054) * 0.054}]
+set notch_x [expr {round(0.75 * $width / 0.054) * 0.054}]
+set notch_y [expr {round(0.6 * $height / 0.27) * 0.27}]
+
+proc l_outline {left bottom right notch_right notch_top top} {
+    return [list $left $bottom  $right $bottom  $right $notch_top  $notch_right $notch_top \
+                 $notch_right $top  $left $top]
+}
+set core_outline [l_outline $margin $margin [expr {$margin + $width}] [expr {$margin + $notch_x}] \
+    [expr {$margin + $notch_y}] [expr {$margin + $height}]]
+set die_outline  [l_outline 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $notch_x}] \
+    [expr {2 * $margin + $notch_y}] [expr {2 * $margin + $height}]]
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site asap7sc7p5t
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: W %.3f um, H %.3f um, notch %.3f x %.3f um" \
+    $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
+    $cell_area $macro_area [expr {0.9 * $width * $height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / (0.9 * $width * $height)}]]
+
+# ==================================================================
+# Macros
+# ==================================================================
+# Coefficient row along the north edge of the west leg: bank 0 row i (MY) and bank 1 row i (R0) face each other
+# across channel i, and the backs of neighbouring pairs abut. Pilot row along the south edge, flush east:
+# channel, P4 P0, channel, P1 P2, channel, P3.
+set channel 15.12
+
+proc place_ram {inst x y orient} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-40s %-2s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+}
+
+set coef_y  [expr {$margin + $height - $macro_height}]
+set pilot_x [dict create \
+    3 [expr {$margin + $width - $macro_width}] \
+    2 [expr {$margin + $width - 2 * $macro_width - $channel}] \
+    1 [expr {$margin + $width - 3 * $macro_width - $channel}] \
+    0 [expr {$margin + $width - 4 * $macro_width - 2 * $channel}] \
+    4 [expr {$margin + $width - 5 * $macro_width - 2 * $channel}]]
+set pilot_orient {0 MY 1 R0 2 MY 3 R0 4 R0}
+
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {bank([01])_row([0-3])} $name -> bank row]} {
+        set x [expr {$margin + $row * 2 * $macro_width + $row * $channel + $bank * ($macro_width + $channel)}]
+        place_ram $inst $x $coef_y [expr {$bank == 0 ? "MY" : "R0"}]
+    } elseif {[regexp {pilot([0-4])} $name -> index]} {
+        place_ram $inst [dict get $pilot_x $index] $margin [dict get $pilot_orient $index]
+    } else {
+        error "macro $name belongs to no row"
+    }
+    incr placed
+}
+if {$placed != 13} {
+    error "found $placed macros, expected 13"
+}
+
+set coef_row_end [expr {$margin + 8 * $macro_width + 4 * $channel}]
+set pilot_row_start [expr {[dict get $pilot_x 4] - $channel}]
+puts [format "floorplan: coefficient row to x %.3f, pilot row from x %.3f, gap between rows %.3f um" \
+    $coef_row_end $pilot_row_start [expr {$height - 2 * $macro_height}]]
+
+# ==================================================================
+# Pins
+# ==================================================================
+# Pins on the vertical edges alternate between M4 and M6, on the horizontal edges between M5 and M7, each 0.2 um
+# long and inside the die. Pins on the horizontal edges stay clear of the M9 straps, because the stacked vias to
+# the edge rail run up under them.
+set m9_width  1.6
+set m9_pitch  10.0
+set m9_offset 2.0
+
+proc under_strap {x} {
+    set phase [expr {fmod($x - $::margin - $::m9_offset + 0.5, $::m9_pitch / 2)}]
+    return [expr {$phase < $::m9_width + 1.0}]
+}
+
+proc place_pins {names edge start pitch layers} {
+    set index 0
+    set offset $start
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % 2}]]
+        if {$edge in {north south}} {
+            while {[under_strap $offset]} {
+                set offset [expr {$offset + $pitch}]
+            }
+        }
+        switch $edge {
+            west  { set location [list 0.1 $offset]; set size {0.2 0.048} }
+            east  { set location [list [expr {$::notch_x + 2 * $::margin - 0.1}] $offset]; set size {0.2 0.048} }
+            south { set location [list $offset 0.1]; set size {0.048 0.2} }
+            north { set location [list $offset [expr {$::height + 2 * $::margin - 0.1}]]; set size {0.048 0.2} }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+        incr index
+        set offset [expr {$offset + $pitch}]
+    }
+}
+
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+# target bins at the foot of the notch's inner edge
+set tgt_pins [concat tgt_valid tgt_ready tgt_first [bus tgt_data 32]]
+place_pins $tgt_pins east [expr {2 * $margin + $notch_y + 2.0}] 0.96 {M4 M6}
+
+# probe samples on the west edge, in the apply band below the coefficient row
+set ifft_pins [concat ifft_valid ifft_ready ifft_first [bus ifft_data 32]]
+place_pins $ifft_pins west [expr {$coef_y - 40.0}] 0.96 {M4 M6}
+
+# register port in the mouth of coefficient channel 0
+set reg_pins [concat clk_reg rst_reg_n reg_req reg_ack reg_write [bus reg_addr 6] [bus reg_wdata 32] [bus reg_rdata 32]]
+place_pins $reg_pins north [expr {$margin + $macro_width + 0.3}] 0.09 {M5 M7}
+
+# pilot bins in the mouth of the westmost pilot channel
+set plt_pins [concat plt_valid plt_ready plt_first [bus plt_data 32]]
+place_pins $plt_pins south [expr {$pilot_row_start + 0.6}] 0.384 {M5 M7}
+
+# main clock and reset between the scan inputs and outputs on the south edge of the west leg
+set test_pins [concat scan_en [bus scan_in 16] clk_main rst_main_n [bus scan_out 16]]
+place_pins $test_pins south [expr {0.25 * $pilot_row_start}] 0.96 {M5 M7}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] has no pin"
+    }
+}
+
+# ==================================================================
+# Ties
+# ==================================================================
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
+# ==================================================================
+# Taps
+# ==================================================================
+# A halo of 0.3 um keeps the channel rows above 14 um, so that they get taps too.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 0.3 -halo_width_y 0.3
+
+# ==================================================================
+# Power grid
+# ==================================================================
+source $::env(FLOW_SOURCE)/pdn.tcl
+
+write_db $::env(FLOW_BUILD)/2_1_floorplan.odb
