@@ -7,8 +7,11 @@ design work, by working concrete cases through it and recomputing its
 budgets. Only faults that could be shown with a failing case were kept.
 Entries R1 to R13 come from the first check of the plan, and entries S1 to
 S3 from a second check of the amended plan. Every entry has been settled in
-the block specification or the interface specification, and the last column
-names the test or run that must show the fix.
+the block specification or the interface specification. The last column
+names the testbench runs, model tests, unit benches, checks and flow runs
+that now show the fix, and states what has not been run yet. Bench runs
+are named by their ``+test`` argument, and flow runs by their number in
+the run records.
 
 ----------------------------------------------------------------------
 1  Findings
@@ -18,7 +21,7 @@ The findings, their severity and their fixes are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 9 30 18
+   :widths: 5 30 8 27 30
 
    * - ID
      - Failing case
@@ -37,7 +40,11 @@ The findings, their severity and their fixes are listed in the table below.
        the way. The 20 um gap holds only routing and channel mouths. The
        floorplan script checks for overlaps and for the vertical budget
        wherever the rows share x.
-     - planned: floorplan check in CI, placement picture
+     - Floorplan check on run 03: rows, orientations, channels and no
+       overlaps, with 28.37 um between the rows where they share x.
+       The placement of apply column 3 against the pilot row is not
+       checked yet, because the flow sets no regions and no placement
+       picture has been recorded.
    * - R2
      - The first sample of sub-band 5 is in the input register at edge 0.
        The macro latches address 5 at edge 1, the capture register holds
@@ -48,8 +55,11 @@ The findings, their severity and their fixes are listed in the table below.
      - Serious
      - Three broadcast stages, so the row and the sample meet at the
        multipliers. Planned latency becomes 14 cycles.
-     - planned: bench check of the first bin of every sub-band, of a
-       mid-frame tgt_first and of the first frame after a swap
+     - Every bench run checks each probe sample against the model,
+       first bins included. ``framing``: mid-frame and repeated
+       tgt_first, first frame after a swap from its first bin.
+       ``workload``, ``swap``, ``levels``: first frames after each
+       swap. Unit bench ``apply``.
    * - R3
      - ifft_ready falls in cycle 100 while sample A is on the port. A port
        flop shows the fall only after edge 101, when B has replaced A, so A
@@ -58,8 +68,10 @@ The findings, their severity and their fixes are listed in the table below.
      - ifft_ready drives the output register hold and the FIFO read in the
        same cycle. After its 520 ps input delay, 607 ps remain for that
        path.
-     - planned: bench run with ifft_ready random in every cycle, checking
-       order and count, and SS setup on the path
+     - ``stall``: ifft_ready random in every cycle (60 % and 20 % high)
+       and in bursts, with order, count and the held sample checked.
+       Runs 02 and 03: the worst apply path, ifft_ready to the ready
+       register, has +142.6 ps at SS with ideal clocks.
    * - R4
      - A 7-cycle IFFT stall under full target load leaves 7 samples queued
        for good, so every later sample takes 13 + 7 = 20 cycles. A 7-cycle
@@ -70,8 +82,11 @@ The findings, their severity and their fixes are listed in the table below.
        until the backlog has drained. Latency is defined for bins accepted
        in four consecutive cycles with ifft_ready high. Gaps inside a bin
        are legal and their effect is stated.
-     - planned: workload latency figure, bench run with IFFT stalls
-       checking that latency returns to its constant and no sample is lost
+     - ``workload``: latency 14 and no stall cycle under full load.
+       ``stall``: latency back at 14 after the stalls, no sample lost.
+       ``gaps``: gaps inside bins. Unit bench ``apply``: FIFO filled
+       to its 17 entries. The latency formula for bins with gaps is
+       not timed by the bench.
    * - R5
      - Manual swap: refresh 1 completes without a swap, refresh 2 starts,
        and a swap request at sub-band 99 of refresh 2 activates a bank that
@@ -82,9 +97,11 @@ The findings, their severity and their fixes are listed in the table below.
      - Each bank has a valid bit, cleared at refresh start and set when
        the macro has performed the last write. A swap can be pending only
        while the shadow bank is valid and no refresh runs.
-     - planned: bench run with a manual swap requested during a refresh,
-       and with a frame start in each of the first four cycles after the
-       last write
+     - ``swap``: manual request during a refresh, and a frame start on
+       every target sample from 600 cycles before to 600 cycles after
+       the last write. Unit bench ``apply`` (coefficient store): a
+       frame start in the cycle of the last write and in each of the
+       four after it. ``test_banks``.
    * - R6
      - A refresh reads sub-band k at about cycle 278k. A calibration started
        with plt_first at cycle 16,384 overwrites the pilot sums of sub-bands
@@ -94,8 +111,10 @@ The findings, their severity and their fixes are listed in the table below.
      - A calibration start is accepted only while the sequencer is idle, a
        refused start sets a sticky status bit, and pilot count, pilot shift
        and lambda are copied to working registers at the start.
-     - planned: bench run writing the calibration start and lambda in
-       every phase, coefficients checked against the model
+     - ``phases``: starts refused in phases 1 to 3 and with a swap
+       pending, LAMBDA or PILOT written in each busy phase and acting
+       only on the next calibration, coefficients checked against the
+       model. Unit bench ``ctrl`` (register port).
    * - R7
      - Bank 0 is never written after power-up, so for at least 136,704
        cycles after a calibration start with a pilot count of 4 the IFFT
@@ -104,8 +123,9 @@ The findings, their severity and their fixes are listed in the table below.
      - Moderate
      - The valid bits of R5 reset to 0, and the columns send zero samples
        while the active bank is not valid.
-     - planned: bench checks of zero output from reset to the first swap,
-       and after a main reset in mid-traffic
+     - Every bench run checks zero output from reset to the first swap.
+       ``main_reset`` and ``both_resets``: zero output after resets in
+       mid-traffic and mid-calibration. ``test_banks``.
    * - R8
      - S = k (1 + j) H with k = 16 N 2^-sh, and normalizing by 2^e scales C
        by 2^e / k and lambda by 2^2e / k^2. Sub-bands whose largest sums
@@ -116,9 +136,12 @@ The findings, their severity and their fixes are listed in the table below.
      - The pilot count is a power of two. Lambda is given in units of
        ``|H|^2`` and scaled inside. The format step undoes e, k, 4096 and
        (1 + j), and (1 + j) is folded in exactly at the cost of one bit.
-     - planned: model against RTL on sub-bands 24 dB apart and over the
-       whole pilot-count range, and an identity chamber giving identity
-       coefficients
+     - ``levels``: identity chamber, sub-bands 24 dB apart, saturating
+       chamber. ``gaps`` and ``counts``: pilot counts 2 and 4.
+       ``test_levels``: 24 dB steps, every pilot count from 1 to 128,
+       identity chamber. Unit bench ``inv``: bit-exact to the model
+       for every pilot count. Pilot counts above 4 run in the model
+       and the unit bench only.
    * - R9
      - rst_main_n falls at 0.5 ns, but a synchronously reset tgt_ready
        still holds 1 at the 1.163 ns edge, so the source counts a transfer
@@ -129,16 +152,20 @@ The findings, their severity and their fixes are listed in the table below.
        asserted main reset, reg_ack by the register reset, and each domain
        synchronizes the other domain's reset. S3 changes how the main
        reset reaches reg_ack.
-     - planned: bench transfers offered in the cycle in which each reset
-       asserts, and a register request pending across each reset
+     - ``main_reset``, ``reg_reset``, ``both_resets``: resets at random
+       points in a cycle under traffic, ready pins checked at every
+       edge, and a reset in every cycle of a register write. Unit
+       bench ``ctrl``.
    * - R10
      - The only ASAP7 flip-flop with an asynchronous reset (DFFASRHQNx1)
        has no scan version, and no SDFH cell has a reset.
      - Moderate
      - The reset synchronizer flops are left out of the chains and of the
        chain balance.
-     - planned: scan check script, which lists non-scan flops and fails on
-       any other
+     - Runs 02 and 03: 10,152 flops swapped to SDFHx1 and the 4 reset
+       synchronizer flops kept. The floorplan check fails on any
+       plain flop left. Their exclusion from the chains is not
+       checked yet, because no recorded run has stitched them.
    * - R11
      - With probes separated by cyclic offsets 0, 2, 8 and 10 across a
        sub-band, a chamber delay of 4 samples leaks about -32 dB between
@@ -146,8 +173,10 @@ The findings, their severity and their fixes are listed in the table below.
      - Moderate
      - One probe per pilot frame, so a repetition is four frames and the
        estimate has no leakage between probes.
-     - planned: model test with a different delay on each path, bench
-       calibration with four distinct probe channels
+     - ``test_probes``: -32.2 and -20.2 dB with a code-division pilot,
+       none with one probe per frame and a different delay on each
+       path. ``probes``: calibration with four distinct probe
+       channels and per-path delays.
    * - R12
      - 1,666 timed macro inputs need 50 ps of hold at every corner against
        about 31 ps from a launching flop at FF. At two to five buffers each
@@ -156,7 +185,9 @@ The findings, their severity and their fixes are listed in the table below.
      - INV_LANES is set against the synthesized logic count, buffers and
        ties aside, with the placed count reported beside it. The macro
        clock pins are advanced by the tree to cut hold buffering.
-     - planned: first placement and clock tree runs
+     - Runs 01 to 03: ``INV_LANES`` set on the synthesized count, placed
+       count 77,087. Not yet run: the hold buffering at the macro
+       inputs needs the clock-tree run.
    * - R13
      - The read address runs about 260 um from the input register to the
        address pins at the top of the channels, and the inversion write
@@ -164,7 +195,12 @@ The findings, their severity and their fixes are listed in the table below.
      - Minor
      - Both added, with one and two stages. M9 straps of both supply nets
        cross every channel, so the channel rows are fed.
-     - planned: placed timing at SS, IR-drop run
+     - Runs 02 and 03: the worst coefficient store path, from the
+       apply input register to a macro enable, has +535.7 ps, and no
+       path fails at SS with ideal clocks. Floorplan
+       check: both nets' M9 straps cross every channel, and both nets
+       pass ``check_power_grid``. Not yet run: IR drop, which needs the
+       IR-drop run.
    * - S1
      - Calibration 1 completes and bank 1 is swapped in. Bank 0, now the
        shadow, still has its valid bit set, so a swap is pending again and
@@ -175,9 +211,10 @@ The findings, their severity and their fixes are listed in the table below.
      - A fresh flag is set when the last shadow write is performed and
        cleared by a swap or a refresh start. A swap is pending only while
        the flag is set.
-     - planned: bench run with three calibrations in a row in automatic
-       and manual mode, checking the active bank, the output after each
-       swap and that every start is accepted
+     - ``levels``: three calibrations in a row in automatic mode.
+       ``swap``: four in automatic and manual mode. Both check the
+       active bank, the output after each swap and every start.
+       ``test_banks``, unit bench ``apply`` (coefficient store).
    * - S2
      - The measurement started at the first accepted pilot frame, whatever
        probe it carried. A calibration started during probe 2's frame
@@ -188,8 +225,10 @@ The findings, their severity and their fixes are listed in the table below.
        measurement starts there and counts the frames of probes 1 to 3 by
        sample count. A plt_first elsewhere during a measurement sets the
        pilot framing flag and restarts it.
-     - planned: bench calibration started in the middle of a probe cycle,
-       and plt_first early, late and repeated
+     - Every bench calibration starts during probe 3's frame, and
+       ``probes`` during probe 0's. ``framing``: plt_first early,
+       repeated, missing, late and at the expected position.
+       ``test_framing``, unit bench ``ctrl`` (pilot accumulator).
    * - S3
      - A main reset forced reg_ack low asynchronously. A register master
        on clk_reg that was still running could sample the falling edge in
@@ -200,5 +239,34 @@ The findings, their severity and their fixes are listed in the table below.
        changes it only after clk_reg edges. An acknowledge seen in that
        window belongs to an access completed before the reset, and that
        request is withdrawn so that it is not performed again.
-     - planned: bench main reset asserted in each clk_reg cycle of a
-       register access, checking reg_ack and the outcome of the access
+     - ``main_reset`` and ``both_resets``: a reset in every
+       ``clk_main`` cycle of a register write, checking reg_ack and the
+       value written. Unit bench ``ctrl``: reg_ack changes only at
+       clk_reg edges, and 36 ns of reset suffice.
+
+----------------------------------------------------------------------
+2  Verification results
+----------------------------------------------------------------------
+
+The results of the checks named above are listed below.
+
+=====================================  ======================================
+Check                                  Result
+=====================================  ======================================
+Sign-off bench check, 12 bench runs    All pass
+Workload figures                       latency_cycles 14, refresh_cycles
+                                       76,565, stall_cycles 0
+Mutants caught, general                29 of 30
+Mutants caught, control                16 of 20
+Line coverage                          99.3 %
+Branch coverage                        97.1 %
+Floorplan check, run 03                Pass, chains not judged
+Placed setup at SS, run 03             WNS +95.6 ps, TNS 0, ideal clocks
+Early sign-off, run 03                 Fails the sdc check for want of port
+                                       entries, added since and not rerun
+=====================================  ======================================
+
+One general and four control mutants survive, and they count as misses
+until tests catch them. No recorded run has built the clock tree or
+routed the block, so hold, IR drop and DRC have not been measured.
+

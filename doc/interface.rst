@@ -108,8 +108,9 @@ while the link is unaligned after a main reset, the probe samples are zero.
 The latency of a sample is the number of ``clk_main`` cycles from the edge
 that accepts t_s to the edge that transfers y_s. For a bin accepted in four
 consecutive cycles while ``ifft_ready`` is high, it is the same for all
-samples and bins, planned at 14 cycles. The limit is 19 cycles. If a
-bin is accepted with gaps, stream s has a latency of
+samples and bins, 14 cycles in the workload run of the testbench. The
+limit is 19 cycles. If a bin is accepted with gaps, stream s has a latency
+of
 
    L + (a_3 - a_s) - (3 - s)
 
@@ -124,10 +125,11 @@ at L.
 ----------------------------------------------------------------------
 
 A pilot sample is transferred at a rising edge of ``clk_main`` at which
-``plt_valid`` and ``plt_ready`` are both high. ``plt_ready`` is high
-whenever the main domain is out of reset. Pilot samples use the target
-link's data format and frame order, with device port r in stream position
-r. Samples are discarded while no measurement runs.
+``plt_valid`` and ``plt_ready`` are both high. ``plt_ready`` rises one
+``clk_main`` edge after the main domain leaves reset (section 8.4) and
+then stays high. Pilot samples use the target link's data format and frame
+order, with device port r in stream position r. Samples are discarded
+while no measurement runs.
 
 During a measurement only one probe transmits in each pilot frame. A
 measurement with pilot count N (section 6) is 4N frames sent back to back,
@@ -185,7 +187,12 @@ falls. A master must rely on the handshake only, and a testbench may treat
 more than six ``clk_reg`` cycles in either direction as a failure.
 
 A read returns the state at the ``clk_main`` edge at which the access is
-performed. A write takes effect at that edge.
+performed. A write takes effect at that edge. A calibration start sets
+phase 1 and copies LAMBDA and PILOT there too, but it reaches the pilot
+link one ``clk_main`` edge later, and a swap request is armed one edge
+later. A ``plt_first`` accepted at the write edge itself is therefore
+discarded, and a frame whose first sample is accepted at the write edge
+does not swap on that request.
 
 ----------------------------------------------------------------------
 6  Register map
@@ -252,10 +259,12 @@ Bits     Field                           Meaning
 [12]     Refused start                   A calibration start was refused
 =======  ==============================  ======================================
 
-REFRESH_TIME holds the number of ``clk_main`` cycles of the last completed
-refresh, from the first cycle of phase 3 to the cycle after the edge at
-which the macro performs the last shadow write. With one inversion lane
-it is about 40,500 (158 cycles per sub-band), against a limit of 131,072.
+REFRESH_TIME holds the length of the last completed refresh in
+``clk_main`` cycles. It counts from the first cycle of phase 3 to the
+cycle that begins at the edge where the macro performs the last shadow
+write, so phase 3 lasts REFRESH_TIME + 1 cycles. The workload run of the
+testbench reads 76,565 with one inversion lane (about 299 cycles per
+sub-band), against the specification's limit of 131,072.
 
 ----------------------------------------------------------------------
 7  Calibration and bank swap
@@ -285,6 +294,10 @@ Step  Event                                       Visible in STATUS
 
 The swap takes effect at the frame start, so the whole frame uses the new
 coefficients. A measurement lasts 4N x 16,384 accepted pilot samples.
+Phase 3 begins at the edge after the last pilot sums have been written,
+and the valid bit of the shadow bank clears one edge later, when the
+refresh start reaches the coefficient store. At the end of the refresh
+the shadow bank becomes valid one edge before the phase returns to 0.
 
 The block keeps a fresh flag, which is set when the last shadow write is
 performed and cleared by a swap or by a refresh start. A swap request
@@ -337,7 +350,9 @@ Register and calibration cases have the outcomes listed below.
    * - Calibration started while a result is fresh but not pending (manual
        mode, no request)
      - Accepted. The refresh start clears the fresh flag and the shadow
-       valid bit, so that result is never swapped in.
+       valid bit, so that result is not swapped in. A swap request, or
+       SWAP_MODE set to 1, in phase 1 or 2 makes it pending before the
+       refresh starts, and it is then swapped in at the next frame start.
    * - Second and later calibrations
      - Each is swapped in once. After a swap the fresh flag is clear, no
        further swap is pending, and the next start is accepted.
@@ -444,8 +459,9 @@ Port            Main reset (``rst_main_n`` low)        Register reset
                 for a clock edge
 ``plt_ready``   Low from assertion                     Unaffected
 ``ifft_valid``  Low from the first ``clk_main`` edge   Unaffected
-``reg_ack``     Low from the third or fourth           Low from assertion
-                ``clk_reg`` edge after assertion
+``reg_ack``     Low from the third ``clk_reg`` edge    Low from assertion
+                after assertion, or the fourth when
+                the first edge misses the pin
 ``reg_rdata``   Not valid while ``reg_ack`` is low     Not valid
 ==============  =====================================  =========================
 

@@ -39,25 +39,24 @@ interface specification".
 2.1  Units
 ==========
 
-The block contains the six units listed below. The instance counts are the
-planned figures, which the first synthesis replaces (section 13). The four
-smaller units are planned at 10,000 instances together.
+The block contains the six units listed below. Their planned and
+synthesized cell counts are compared in section 13.
 
-=================  ==================================================  ==============
-Unit               Function                                            Planned
-=================  ==================================================  ==============
-``apply``          Target framing, four complex MAC columns, output    23,000
+=================  ==================================================
+Unit               Function
+=================  ==================================================
+``apply``          Target framing, four complex MAC columns, output
                    serializer, output FIFO, ready register
-``coef_store``     Eight coefficient macros in two banks, bank         Part of 10,000
+``coef_store``     Eight coefficient macros in two banks, bank
                    multiplexers, capture registers, write register
-``pilot_acc``      Pilot derotation, running sums, read-modify-write   Part of 10,000
+``pilot_acc``      Pilot derotation, running sums, read-modify-write
                    of the pilot store
-``pilot_store``    Five pilot macros                                   Part of 10,000
-``inv``            Inversion engine with ``INV_LANES`` complex MAC     17,000
+``pilot_store``    Five pilot macros
+``inv``            Inversion engine with ``INV_LANES`` complex MAC
                    lanes, a reciprocal unit and a register file
-``regs``           Register port, clock crossing, register file,       Part of 10,000
+``regs``           Register port, clock crossing, register file,
                    calibration sequencer, reset synchronizers
-=================  ==================================================  ==============
+=================  ==================================================
 
 2.2  Apply engine
 =================
@@ -92,8 +91,9 @@ not depend on where a frame starts.
 
 The latency of stream s runs from its acceptance to the transfer of y_s.
 All outputs of a bin wait for stream 3, and y_s leaves s cycles after
-y_0, so each stream sees the same count. The planned stages are listed
-below.
+y_0, so each stream sees the same count. The stages are listed below. The
+engine is built with exactly these stages, and the workload run of the
+testbench measures a latency of 14 cycles.
 
 =====================================================  ======
 Stage                                                  Cycles
@@ -110,7 +110,8 @@ Total                                                  14
 =====================================================  ======
 
 The limit is 19, and the five spare cycles are kept for stages that placed
-timing may call for. Any stage added to the path adds one cycle to the
+timing may call for. Run 03 met setup at SS after placement, with ideal
+clocks, without them. Any stage added to the path adds one cycle to the
 latency and one sample to the FIFO below.
 
 The serializer writes y_0 to y_3 into the output FIFO, whose head is the
@@ -121,8 +122,8 @@ inverted backlog only at a bin boundary. The stall is therefore seen at the
 edge where the first transfer is refused, and ``tgt_ready`` stays high for
 up to four more samples, to the end of the current bin. With L samples
 accepted before that edge, the FIFO and the port register must together
-hold L + 4 samples, 18 at the planned latency of 14, so the FIFO has 17
-entries.
+hold L + 4 samples, 18 at the latency of 14, so the FIFO has 17 entries.
+The unit bench of the apply engine fills it to that depth.
 
 The columns send zero samples while the coefficient store reports that the
 active bank is not valid, and while the target link is unaligned after a
@@ -193,48 +194,58 @@ measurement has ended, so the store selects its port by enable.
 2.5  Inversion engine
 =====================
 
-For each sub-band k the engine reads pilot word k, normalizes the sums by a
-common exponent e into A, loads A^H into the right half of a 4x8 complex
-register file, forms the Gram matrix G = A^H A + lambda' I in the left
-half, and runs Gauss-Jordan elimination on [G | A^H]. G is Hermitian and
-positive definite, so each pivot is real and positive and the reciprocal
-unit divides by a real number. After the fourth pivot the right half holds
-X = G^-1 A^H, which the format step turns into C. The four rows are written
-to the shadow bank, rows 0 to 3 of sub-band 0 first and row 3 of sub-band
-255 last.
+For each sub-band k the engine reads pilot word k once for each of its 16
+entries and registers only the selected 40 bits. The raw sums are loaded
+into the right half of a 4x8 complex register file, and the common
+exponent e is taken from them as they pass. A second pass reads them back,
+normalizes them into A and stores A^H. The engine then forms the Gram
+matrix G = A^H A + lambda' I in the left half and runs Gauss-Jordan
+elimination on [G | A^H]. G is Hermitian and positive definite, so each
+pivot is real and positive and the reciprocal unit divides by a real
+number. After the fourth pivot the right half holds X = G^-1 A^H, which the
+format step turns into C. The four rows are written to the shadow bank,
+rows 0 to 3 of sub-band 0 first and row 3 of sub-band 255 last.
 
 The register file holds 32 complex entries of 24-bit I and Q, each with
-its own clock gate. The MAC lane executes Gram terms, pivot-row scaling
-and elimination, and a scoreboard of writes in flight keeps the operations
-in order, so the result does not depend on timing or on ``INV_LANES``. The
-reciprocal unit produces two quotient bits per cycle.
+its own clock gate, and has two read ports, one for the factor and one for
+the value of an operation. The MAC lane executes Gram terms, pivot-row
+scaling and elimination. It computes the real part of a complex operation
+in a first pass and the imaginary part in a second, and each pass is one
+sum of two real 24-bit products formed by four 24x12 multipliers. A lane
+therefore accepts an operation every other cycle. A scoreboard of writes
+in flight keeps the operations in order, so the result does not depend on
+timing or on ``INV_LANES``. The reciprocal unit produces one quotient bit
+per cycle. The block is built with one lane (section 13).
 
 The cycle count of one sub-band with one lane is derived below. The Gram
 matrix has 10 distinct entries of 4 complex products each. Pivot step m
 updates columns m+1 to 7 in all four rows, which is 4 (7 - m) operations
-and 88 over the four steps.
+and 88 over the four steps. Every operation takes two cycles.
 
 ==================================================================  ======
 Step                                                                Cycles
 ==================================================================  ======
-Load A^H, overlapped with the format and writes of the previous     16
-sub-band
-Gram terms (10 entries of 4)                                        40
-Elimination (28 + 24 + 20 + 16)                                     88
-Stalls and pipeline drain, on average                               14
-Total per sub-band                                                  158
+Fetch of the raw sums (16 reads), overlapped with the format and    18
+writes of the previous sub-band
+Exponent and normalization                                          18
+Gram terms (10 entries of 4)                                        80
+Elimination (28 + 24 + 20 + 16)                                     176
+Stalls and pipeline drain, on average                               7
+Total per sub-band                                                  299
 ==================================================================  ======
 
-The next pilot word is read while the elimination runs. The lane needs six
-cycles from the start of an operation to a readable result, and the
-reciprocal 14 cycles from the pivot write, so the pivot loop (reciprocal,
-scaling of M[m][m+1] and update of M[m+1][m+1]) is 26 cycles. The limit of 131,072 cycles allows
-512 per sub-band, and the architecture had set aside 128 of them for the
-four pivots. With one lane the loop is hidden behind the remaining
-operations of each step, and a refresh takes 40,472 cycles, about 31 % of
-the limit. With two lanes a sub-band
-takes about 131 cycles, because the pivot loop then causes most of the
-stalls.
+The lane needs seven cycles from the issue of an operation to a readable
+result, and the reciprocal 25 cycles from the pivot write (one to capture,
+one to normalize and 23 quotient bits). The pivot loop (reciprocal,
+scaling of M[m][m+1] and update of M[m+1][m+1]) is therefore 39 cycles,
+and with one lane it is hidden behind the remaining elimination operations
+of each step. The last coefficient write is sent 76,563 cycles after the
+refresh start (299.1 per sub-band), and REFRESH_TIME, which ends two cycles
+later when the macro has performed that write, reads 76,565 in the
+workload run of the testbench. The limit of 131,072 cycles allows 512 per
+sub-band and does not change with ``INV_LANES``, and the refresh uses 58 %
+of it. With two lanes a sub-band takes about 215 cycles, because the pivot
+loop then causes most of the stalls.
 
 2.6  Register port and calibration sequencer
 ============================================
@@ -327,10 +338,11 @@ Quantity                        Bits       Frac  Range                   Note
 ==============================  =========  ====  ======================  ==================================
 Pilot sum S                     20         0     -2^19 to 2^19 - 1       Section 3.2
 Exponent e                      6, signed  -     -17 to 2                Bit length of the largest
-                                                                         magnitude, minus 17
+                                                                         one's-complement magnitude,
+                                                                         minus 17
 Normalized A                    18         17    -1 to 1                 Exact shift of S
 Right half (A^H, then X)        24         17    -64 to 64               All rows
-Gram accumulator                48         34    Below 2^38              Starts at 2^14 for rounding
+Gram accumulator                40         34    Below 2^39              Starts at 2^14 for rounding
 G, rows not yet pivoted         24         19    -16 to 16               Accumulator shifted right by 15
 Pivoted rows, left half         24         16    -128 to 128             Ratios to the pivot
 Pivot reciprocal R              23, uns.   -     2^22 to 2^23 - 1        Mantissa, with shift z
@@ -595,6 +607,8 @@ Reset           Length        clk_reg cycles   clk_main cycles
 ==============  ============  ===============  ================
 
 35 ``clk_main`` cycles are 40.7 ns, the first whole count above 40 ns.
+The unit bench of the register port fails with a main reset of 30 to
+34 ns and passes from 36 ns, so the 40 ns rule keeps 4 ns of margin.
 
 ----------------------------------------------------------------------
 7  Modes
@@ -617,24 +631,26 @@ OCV on cells and nets and 10 % on the macros, whose only view is typical.
 8  Scan
 ----------------------------------------------------------------------
 
-Every functional flop becomes an SDFHx1 or SDFHx2 by a scripted swap,
-because the flow's own scan replacement fails on this kit. The flops are
+Every functional flop is swapped to an SDFHx1 by a script after the
+floorplan, because the flow's own scan replacement fails on this kit. In
+runs 02 and 03 the swap replaced 10,152 flops. The flops are
 stitched into 16 chains, balanced to within one flop and ordered by
 placement, from ``scan_in[c]`` to ``scan_out[c]``. ``scan_out`` is tied low
 in the RTL and connected when the chains are stitched.
 
-The four flops of the two reset synchronizers are left out of the chains
-and of the balance count, because no ASAP7 scan flop has an asynchronous
-reset. The ``sync_2ff`` flops are scan flops. Each first stage is stitched
-directly before its own second stage, so it drives nothing but that flop,
-and no chain ends on a first stage.
+The four flops of the two reset synchronizers stay plain and are left out
+of the chains and of the balance count, because no ASAP7 scan flop has an
+asynchronous reset. The ``sync_2ff`` flops are scan flops. Each first
+stage is stitched directly before its own second stage, so it drives
+nothing but that flop, and no chain ends on a first stage.
 
 The chains that cross from ``clk_reg`` flops to ``clk_main`` flops have a
 lockup latch at the boundary, a DLLx1 clocked by ``clk_reg``, which holds
 the shifted bit through the high phase and absorbs the skew between the two
 trees. In shift mode both clocks run at 10 ns from the tester and are timed
-together, and the resets are held inactive. The chain length is the flop
-count divided by 16, set at the first synthesis.
+together, and the resets are held inactive. The 10,152 scan flops give
+eight chains of 635 flops and eight of 634. No recorded run has stitched
+the chains yet.
 
 ----------------------------------------------------------------------
 9  Floorplan
@@ -645,115 +661,132 @@ count divided by 16, set at the first synthesis.
 
 The outline is an L. Its bounding box is W by H with W = 1.5 H, and the
 north-east corner, W/4 wide and 2H/5 tall, belongs to the fading-channel
-block. The L covers 0.9 W H = 1.35 H^2. At the starting utilization of
-53 %, with the standard cells of the synthesized netlist and the macros
-counted over the core,
+block. The L covers 0.9 W H = 1.35 H^2. W and H are core dimensions. The
+core is sized for a starting utilization of 53 %, with the standard cells
+of the synthesized netlist and the macros counted over it,
 
    1.35 H^2 = (A_cells + 13 x 16.72 x 84) / 0.53 = (A_cells + 18,258) / 0.53
 
-With the planned A_cells of 6,500 um^2 the core needs 46,713 um^2, so
-H = 186.0 um and W = 279.0 um. H is rounded up to 188 um, which leaves
-exactly 20 um between the two macro rows, and W to 282 um. The core is then
-47,714 um^2 at 51.9 % utilization. The corners of the L are listed below.
+The floorplan script measures A_cells on the netlist, 9,332 um^2 in runs
+02 and 03, so the core needs 52,056 um^2 and H = 196.37 um. It then puts
+the lower edge of the coefficient row (H - 84) on the 0.048 um M4 track
+grid, W and the notch's x on the 0.054 um site grid, and the notch's y on
+the 0.27 um row grid. The result is a core of W = 294.57 um by
+H = 196.37 um, with a notch of 73.66 um by 78.65 um, 0.9 W H = 52,060 um^2
+and 53.00 % starting utilization. The die is the core grown by 2.16 um on
+every side, so that the stacked vias of the edge rails stay inside it.
 
-=======  ==========  ==========
-Corner   x (um)      y (um)
-=======  ==========  ==========
-1        0           0
-2        282.0       0
-3        282.0       112.8
-4        211.5       112.8
-5        211.5       188.0
-6        0           188.0
-=======  ==========  ==========
+The corners of the L are listed below. Coordinates in this section are
+measured from the south-west corner of the die, as the flow reports them.
 
-The first synthesis fixes A_cells, and the same formula then sets W and H.
+=======  ==================  ==================
+Corner   Core x, y (um)      Die x, y (um)
+=======  ==================  ==================
+1        2.16, 2.16          0, 0
+2        296.73, 2.16        298.89, 0
+3        296.73, 119.88      298.89, 122.04
+4        223.07, 119.88      225.23, 122.04
+5        223.07, 198.53      225.23, 200.69
+6        2.16, 198.53        0, 200.69
+=======  ==================  ==================
 
 9.2  Macro rows
 ===============
 
 The macros stand upright (16.72 um by 84 um) with their pins on one long
 edge, read data at the lower end and address and control at the upper end.
-They form facing pairs around channels of 15 um, wide enough for tap
+They form facing pairs around channels of 15.12 um, wide enough for tap
 cells, and the backs of neighbouring pairs abut. R0 puts the pins on the
-west edge and MY on the east edge. The nominal places are listed below.
-The floorplan script snaps them to the grid.
+west edge and MY on the east edge. The places set by the floorplan script
+are listed below.
 
-==============================  ======  ================  ==========
+==============================  ======  ================  ================
 Macro                           Orient  x (um)            y (um)
-==============================  ======  ================  ==========
-``u_bank0_row0``                MY      0 - 16.72         104 - 188
-Channel 0                       -       16.72 - 31.72     104 - 188
-``u_bank1_row0``                R0      31.72 - 48.44     104 - 188
-``u_bank0_row1``                MY      48.44 - 65.16     104 - 188
-Channel 1                       -       65.16 - 80.16     104 - 188
-``u_bank1_row1``                R0      80.16 - 96.88     104 - 188
-``u_bank0_row2``                MY      96.88 - 113.60    104 - 188
-Channel 2                       -       113.60 - 128.60   104 - 188
-``u_bank1_row2``                R0      128.60 - 145.32   104 - 188
-``u_bank0_row3``                MY      145.32 - 162.04   104 - 188
-Channel 3                       -       162.04 - 177.04   104 - 188
-``u_bank1_row3``                R0      177.04 - 193.76   104 - 188
-Pilot channel A                 -       153.40 - 168.40   0 - 84
-``u_pilot4``                    R0      168.40 - 185.12   0 - 84
-``u_pilot0``                    MY      185.12 - 201.84   0 - 84
-Pilot channel B                 -       201.84 - 216.84   0 - 84
-``u_pilot1``                    R0      216.84 - 233.56   0 - 84
-``u_pilot2``                    MY      233.56 - 250.28   0 - 84
-Pilot channel C                 -       250.28 - 265.28   0 - 84
-``u_pilot3``                    R0      265.28 - 282.00   0 - 84
-==============================  ======  ================  ==========
+==============================  ======  ================  ================
+``u_bank0_row0``                MY      2.16 - 18.88      114.53 - 198.53
+Channel 0                       -       18.88 - 34.00     114.53 - 198.53
+``u_bank1_row0``                R0      34.00 - 50.72     114.53 - 198.53
+``u_bank0_row1``                MY      50.72 - 67.44     114.53 - 198.53
+Channel 1                       -       67.44 - 82.56     114.53 - 198.53
+``u_bank1_row1``                R0      82.56 - 99.28     114.53 - 198.53
+``u_bank0_row2``                MY      99.28 - 116.00    114.53 - 198.53
+Channel 2                       -       116.00 - 131.12   114.53 - 198.53
+``u_bank1_row2``                R0      131.12 - 147.84   114.53 - 198.53
+``u_bank0_row3``                MY      147.84 - 164.56   114.53 - 198.53
+Channel 3                       -       164.56 - 179.68   114.53 - 198.53
+``u_bank1_row3``                R0      179.68 - 196.40   114.53 - 198.53
+Pilot channel A                 -       167.77 - 182.89   2.16 - 86.16
+``u_pilot4``                    R0      182.89 - 199.61   2.16 - 86.16
+``u_pilot0``                    MY      199.61 - 216.33   2.16 - 86.16
+Pilot channel B                 -       216.33 - 231.45   2.16 - 86.16
+``u_pilot1``                    R0      231.45 - 248.17   2.16 - 86.16
+``u_pilot2``                    MY      248.17 - 264.89   2.16 - 86.16
+Pilot channel C                 -       264.89 - 280.01   2.16 - 86.16
+``u_pilot3``                    R0      280.01 - 296.73   2.16 - 86.16
+==============================  ======  ================  ================
 
-The coefficient row is flush with the north and west edges and ends at
-193.76 um, west of the notch at 211.5 um. The pilot row is flush with the
-south and east edges. The rows share x between 153.4 um and 193.76 um,
-where only 188 - 2 x 84 = 20 um remain between them. That gap may hold
-routing and the mouths of the channels, nothing else.
+The coefficient row is flush with the north and west edges of the core and
+ends at x = 196.40 um, west of the notch at 223.07 um. The pilot row is
+flush with the south and east edges. The rows share x between 167.77 um
+and 196.40 um, where H - 2 x 84 = 28.37 um remain between them. That gap
+may hold routing and the mouths of the channels, nothing else.
 
 9.3  Unit regions
 =================
 
-The units are placed along the data flow, in the regions listed below.
+The flow sets no placement regions. The timing-driven placer is expected
+to put the units along the data flow, in the regions listed below, and the
+long-wire estimates of section 11.2 assume them. The placed positions of
+runs 02 and 03 have not been compared with these regions.
 
 ===================================  ============================================
 Logic                                Region
 ===================================  ============================================
 Target input register, framing,      Foot of the notch's inner edge, near
-coefficient read decode              (211, 113)
-Broadcast stages                     Through the 20 um gap, westward
+coefficient read decode              (223, 122)
+Broadcast stages                     Through the 28.37 um gap, westward
 Channel logic (bank multiplexer,     Coefficient channels 0 to 3
 capture register, macro drivers)
-Apply columns 0 to 2                 Under channels 0 to 2, y = 54 to 104
-Apply column 3                       West of x = 150, about 90 um from channel 3
-Serializer, FIFO, port register      West edge, y = 54 to 104
+Apply columns 0 to 2                 Under channels 0 to 2, y = 64.5 to 114.5
+Apply column 3                       West of the pilot row (x below 167.77),
+                                     y = 64.5 to 114.5
+Serializer, FIFO, port register      West edge, next to the IFFT pins
 Ready register                       Between the IFFT pins and the notch
 Pilot accumulator                    Pilot channels and the strip above them in
                                      the east leg
-Inversion engine                     South-west band, x = 0 to 153, y = 0 to 54
+Inversion engine                     South-west band, x = 2.16 to 167.77,
+                                     y = 2.16 to 64.5
 Register port and register file      Channel 0, upper part
 ===================================  ============================================
 
-The floorplan script checks that no macro, channel or unit region overlaps
-another, and that the vertical budget holds wherever the rows share x.
+The floorplan check confirms that the macros keep their rows, orientations
+and channels, that no two macros overlap, and that at least 20 um remain
+between the rows wherever they share x.
 
 9.4  Pins
 =========
 
 Pins on vertical edges use M4 and M6, and pins on horizontal edges M5 and
-M7. They are placed by coordinates, because automatic pin placement is not
-reliable on a polygon die. The pin groups are listed below.
+M7, alternating within a group. Each pin is 0.2 um long and ends on the
+die edge. The pins are placed by coordinates, because automatic pin
+placement is not reliable on a polygon die. Pins on the north and south
+edges skip the positions of the M9 straps, because the stacked vias of
+the edge rail run up under them. The pin groups are listed below.
 
-=====================================  ====  ===================================
+=====================================  ====  =========================================
 Group                                  Pins  Place
-=====================================  ====  ===================================
-``tgt_*``                              35    Notch inner edge (x = 211.5), lower
-                                             end
-``ifft_*``                             35    West edge, y = 54 to 104
-``plt_*``                              35    South edge, mouth of pilot channel A
-``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, mouth of channel 0
-``clk_main``, ``rst_main_n``           2     South edge, west leg
-``scan_*``                             33    South edge, west leg
-=====================================  ====  ===================================
+=====================================  ====  =========================================
+``tgt_*``                              35    Notch inner edge (x = 225.23),
+                                             y = 124.0 to 156.7
+``ifft_*``                             35    West edge, y = 74.5 to 107.2
+``plt_*``                              35    South edge, x = 168.4 to 197.6, from the
+                                             mouth of pilot channel A
+``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, x = 21.3 to 33.2, mouth of
+                                             channel 0
+``clk_main``, ``rst_main_n``,          35    South edge, x = 41.9 to 107.2, the clock
+``scan_*``                                   and reset between the scan inputs and
+                                             outputs
+=====================================  ====  =========================================
 
 9.5  Power grid
 ===============
@@ -761,17 +794,39 @@ Group                                  Pins  Place
 Power uses follow-pin rails on M1 and M2, horizontal straps on M8 and
 vertical straps on M9, with stacked vias between them and down to the
 macros' M4 supply pins. The M9 straps are the block's supply pins. Signals
-are routed on M1 to M7.
+are routed on M2 to M7. The layers of the grid are listed below.
+
+==========  =====  =========  ===============  =====================================
+Layer       Dir    Width      Pitch per net    Placement
+==========  =====  =========  ===============  =====================================
+M1, M2      H      0.018 um   0.54 um          Follow-pin rails on every row edge
+M8          H      0.32 um    10.0 um          VSS 5.0 um from VDD, each strap
+                                               centred on a rail of its own net
+M9          V      1.6 um     10.0 um          VSS 5.0 um from VDD, starting
+                                               2.0 um into the core
+==========  =====  =========  ===============  =====================================
+
+pdngen builds the rails, the M9 straps and the via stacks from M2 to M9
+and from the macros' M4 pins to M9. It builds no stack through a layer
+that carries straps of the same grid, so with M8 straps in the grid it
+refused every rail (run 01). The M8 straps are therefore drawn by the flow
+after pdngen. Each is narrow enough to clear the stack pads on the rails
+of the other net, 0.27 um away, and joins the M9 straps of its own net
+through their stacks. The M8 straps stop 1 um short of the macros, whose
+pins the M9 straps feed directly. Both nets pass ``check_power_grid``
+after detailed placement in runs 02 and 03.
 
 M8 runs parallel to the rails, so the rails are fed only where M9 crosses
 them. The M9 straps of both nets must therefore cross every macro channel,
-or the rows in a channel are left unfed. The planned M9 pitch is 10.8 um
-per net, VDD and VSS 5.4 um apart, so any 15 um channel holds at least one
-strap of each net whatever the offset. A rail segment between two feeds is
-then at most 10.8 um long. With the logic power estimated at 100 mW, such a
-segment of M1 and M2 rails drops about 0.5 mV, which leaves most of the
-2.5 % (17.5 mV at 0.7 V) for the straps, the via stacks and the macros,
-each taken at 3 mW. The IR-drop run sets the final widths and pitches.
+or the rows in a channel are left unfed. At 10 um per net any 15.12 um
+channel holds a whole strap of each net whatever the offset, and the
+floorplan check confirms one in every coefficient channel and in pilot
+channels B and C. A rail segment between two feeds is then at most 10 um
+long. With the logic power estimated at 100 mW, such a segment of M1 and
+M2 rails drops less than 0.5 mV, which leaves most of the 2.5 % (17.5 mV
+at 0.7 V) for the straps, the via stacks and the macros, each taken at
+3 mW. IR drop has not been analysed yet. The IR-drop run sets the final
+widths and pitches.
 
 ----------------------------------------------------------------------
 10  Clock tree
@@ -791,7 +846,8 @@ register tree, with their arrival advanced by about 40 ps at FF, which
 covers the 27 ps shortfall and the OCV of the branches that the two clocks
 do not share. The advance costs the same on the setup of paths into the
 macros, which have over 400 ps of slack (section 11), and gives it back on
-the read-data paths.
+the read-data paths. No recorded run has built the clock tree yet, so the
+hold repair at the macro inputs has not been measured.
 
 ----------------------------------------------------------------------
 11  Timing budget
@@ -904,24 +960,56 @@ excludes the cells below x1, so most of the ECO is expected to be adders.
 13  Figures set at the first synthesis
 ----------------------------------------------------------------------
 
-The figures below can only be measured on the synthesized netlist. Each is
-given with its planned value and is set at the first synthesis.
+The figures below can only be measured on the synthesized netlist and the
+placed database. Run 01 is the first synthesis of the full RTL. Runs 02
+and 03 synthesized the RTL with the reduced inversion engine and gave the
+same figures. The measured figures are listed below beside the plan.
 
-==================================  ====================  ====================================
-Figure                              Planned               Measured
-==================================  ====================  ====================================
-Standard cell area A_cells          6,500 um^2            Set at the first synthesis
-Outline W x H                       282 x 188 um          Set at the first synthesis
-Logic instances, total              50,000                Set at the first synthesis
-``apply``                           23,000                Set at the first synthesis
-``inv``                             17,000                Set at the first synthesis
-Other units together                10,000                Set at the first synthesis
-``INV_LANES``                       1                     Set at the first synthesis
-Flops, and chain length             No plan               Set at the first synthesis
-SLVT share                          At most 32 %          Set at the first synthesis
-Banned cells for the ECO            Adders only           Set at the first synthesis
-==================================  ====================  ====================================
+==================================  ==================  ==================  ==================
+Figure                              Planned             Run 01              Runs 02 and 03
+==================================  ==================  ==================  ==================
+Standard-cell area A_cells          6,500 um^2          11,599 um^2         9,332 um^2
+Logic cells, total                  50,000              84,422              67,204
+``apply``                           23,000              32,612              32,612
+``inv``                             17,000              41,863              24,623
+``pilot_acc``                       Part of 10,000      6,851               6,873
+``coef_store``                      Part of 10,000      2,244               2,244
+``regs``                            Part of 10,000      834                 834
+``pilot_store``                     Part of 10,000      18                  18
+Other units together                10,000              9,947               9,969
+Buffers after synthesis             -                   8,018               5,150
+Ties after synthesis                -                   Not recorded        6
+Flops                               No plan             11,014              10,156
+Flops swapped to SDFHx1             All but 4           11,010              10,152
+``INV_LANES``                       1                   1                   1
+SLVT share, synthesis / placed      At most 32 %        25.5 % / 21.2 %     26.5 % / 22.3 %
+Core W x H                          282 x 188 um        306.45 x 204.29 um  294.57 x 196.37 um
+Core area                           47,714 um^2         56,344 um^2         52,060 um^2
+Starting utilization                51.9 %              52.99 %             53.00 %
+Placed cells, taps included         -                   96,082              77,087
+Tap and end cells                   -                   7,331               7,063
+Setup WNS at SS, placed, ideal      At least 40 ps      +7.6 ps             +95.6 ps
+clocks                              (section 12)
+Banned cells for the ECO            Adders only         Not counted         Not counted
+==================================  ==================  ==================  ==================
 
-Logic instances count the synthesized netlist with buffers and ties aside.
-``INV_LANES`` is 1 or 2, whichever comes nearest 50,000 logic instances.
-The placed count, with hold and repair buffers, is reported beside it.
+Logic cells count the synthesized netlist with buffers and ties aside, and
+include the flops. The placed count covers every placed standard cell,
+repair buffers and taps included. TNS was 0 in every run.
+
+The total of runs 02 and 03 is about 34 % above the planned 50,000. The
+apply engine is 42 % over its 23,000, the inversion engine 45 % over its
+17,000, and the other four units together stay within their 10,000. The
+apply engine holds 16 Booth multipliers of about 1,275 cells each with
+their three pipeline stages, about 20,400 cells in all. The inversion lane
+has four 24x12 multipliers, and at about 7 cells per partial-product bit
+on this flow they take about 8,100 cells.
+
+``INV_LANES`` is 1 or 2, whichever comes nearest 50,000 logic cells. Run 01
+gave 84,422 with one lane, and a second lane would have added about 9,000
+to 12,000 cells, so ``INV_LANES`` is 1. The inversion engine was then
+reduced to four 24x12 multipliers, two register-file read ports and a
+radix-2 reciprocal, which took 17,240 cells off the unit and 4,284 um^2
+off the core. The placed count of run 03, 77,087 cells, leaves about 22,900
+cells of the specification's limit of 100,000 for the clock tree and hold
+buffers.

@@ -1,7 +1,7 @@
 #!/bin/sh
-# Builds the apply and coef_store unit benches with Verilator, and the
-# four-state reset check with Icarus, then runs every case.
-# Usage: run.sh [build directory]
+# ------------------------------------------------------------------
+# run.sh - unit benches of apply and coef_store
+# ------------------------------------------------------------------
 set -e
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$repo/build/apply/unit}
