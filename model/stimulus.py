@@ -171,6 +171,14 @@ def delay_chamber(name, seed, delays=SPLIT_DELAYS, dither=True):
     return random_chamber(name, seed, 2.5, 3.5, delays, dither)
 
 
+def conditioned_chamber(name, seed, low, high, spread, dither=True):
+    """Random chamber whose singular values fall from the gain to spread times the gain."""
+    rng = np.random.default_rng(seed)
+    gains = list(rng.uniform(low, high, SUBBANDS))
+    matrices = [near_unitary(rng, spread) for _ in range(SUBBANDS)]
+    return Chamber(name, gains, matrices, NO_DELAY, dither)
+
+
 # ------------------------------------------------------------------
 # Code-division pilot, for comparison with one probe per frame
 # ------------------------------------------------------------------

@@ -12,8 +12,8 @@ module albion_ota_tb;
   localparam int FRAME           = 16384;
   localparam int SUBBAND_SAMPLES = 64;
   localparam int REPEAT          = 4 * FRAME;
-  localparam int SETS            = 11;
-  localparam int CHAMBERS        = 6;
+  localparam int SETS            = 13;
+  localparam int CHAMBERS        = 7;
   localparam int SET_WORDS       = 1025;
   localparam int CHAMBER_WORDS   = 4354;
   localparam int TAGS            = 4096;
@@ -53,6 +53,8 @@ module albion_ota_tb;
   localparam int SET_A_N2     = 8;
   localparam int SET_A_PSAT   = 9;
   localparam int SET_WEAK     = 10;
+  localparam int SET_COND     = 11;
+  localparam int SET_COND_SH7 = 12;
 
   localparam int MEAS_IDLE = 0;
   localparam int MEAS_WAIT = 1;
@@ -205,6 +207,8 @@ module albion_ota_tb;
       SET_A_N2:     return "a_n2";
       SET_A_PSAT:   return "a_psat";
       SET_WEAK:     return "weak";
+      SET_COND:     return "cond";
+      SET_COND_SH7: return "cond_sh7";
       default:      return "zero";
     endcase
   endfunction
@@ -216,7 +220,8 @@ module albion_ota_tb;
       2:       return "ident";
       3:       return "level24";
       4:       return "delays";
-      default: return "weak";
+      5:       return "weak";
+      default: return "cond";
     endcase
   endfunction
 
@@ -238,6 +243,10 @@ module albion_ota_tb;
 
   function automatic int meta_chamber(input int set);
     return int'(set_meta(set)[31:28]);
+  endfunction
+
+  function automatic logic [31:0] meta_flags(input int set);
+    return (set_meta(set)[24] ? ST_PILOT_SAT : 32'h0) | (set_meta(set)[23] ? ST_COEF_SAT : 32'h0);
   endfunction
 
   // ------------------------------------------------------------------
@@ -541,7 +550,10 @@ module albion_ota_tb;
   // IFFT sink and output checker
   // ------------------------------------------------------------------
 
-  int     ifft_mode = 0;          // 0 ready, 1 random, 2 bursts
+  int     ifft_mode = 0;          // 0 ready, 1 random, 2 bursts, 3 low until ready_from
+  longint ready_from = 0;
+  longint hold_due = -1;
+  longint hold_end = -1;
   int     ifft_ready_permille = 500;
   logic [31:0] sink_rng = 32'h5EED_1234;
   int     burst_left = 0;
@@ -675,10 +687,16 @@ module albion_ota_tb;
       out_frame = -1;
     end
 
+    // a bin that falls due while ifft_ready is low is offered all the same
+    if (checks_on && hold_due >= 0 && cycle >= hold_due && cycle <= hold_end && ifft_valid !== 1'b1) begin
+      fail($sformatf("ifft_valid low %0d cycles after a held bin was due", cycle - hold_due));
+    end
+
     if (!ifft_ready) last_ready_low = cycle;
     case (ifft_mode)
       0: ifft_ready <= 1'b1;
       1: ifft_ready <= (xorshift(sink_rng) % 1000) < ifft_ready_permille;
+      3: ifft_ready <= cycle + 1 >= ready_from;
       default: begin
         if (burst_left == 0) begin
           burst_level = !burst_level;
@@ -1096,6 +1114,44 @@ module albion_ota_tb;
     $finish;
   endtask
 
+  // Single bins with ifft_ready low from before they are due until ready_from. Each must be
+  // valid at the constant latency and go out at the first edges with ifft_ready high.
+  task automatic check_held_bins();
+    int     extra [5] = '{0, 1, 2, 9, -6};
+    bin_t   bin;
+    longint due;
+    if (latency < 0) begin
+      fail("held bins need the constant latency first");
+      return;
+    end
+    drain();
+    ready_from = longint'(1) << 60;
+    ifft_mode = 3;
+    wait_cycles(4);
+
+    for (int n = 0; n < 5; n++) begin
+      tgt_enable = 1'b1;
+      while (tgt_position % 4 == 0) @(posedge clk_main);
+      tgt_enable = 1'b0;
+      while (expected_bins.size() == 0) @(posedge clk_main);
+      bin = expected_bins[0];
+      if (bin.accepted[64 * 3 +: 64] != bin.accepted[63:0] + 3) fail("held bin not accepted back to back");
+
+      due = longint'(bin.accepted[63:0]) + latency;
+      ready_from = due + longint'(extra[n]);
+      if (ready_from < cycle + 2) ready_from = cycle + 2;
+      hold_end = (ready_from > due ? ready_from : due) + 3;
+      hold_due = due;
+      while (cycle < hold_end + 4) @(posedge clk_main);
+      if (expected_bins.size() != 0) fail($sformatf("held bin %0d not sent by cycle %0d", n, hold_end));
+
+      hold_due = -1;
+      ready_from = longint'(1) << 60;
+      wait_cycles(4);
+    end
+    ifft_mode = 0;
+  endtask
+
   // ------------------------------------------------------------------
   // Runs
   // ------------------------------------------------------------------
@@ -1145,6 +1201,7 @@ module albion_ota_tb;
     run_frames(1);
     ifft_mode = 0;
     run_frames(1);
+    check_held_bins();
     drain();
     if (latency_bins < 1000) fail("latency not back to constant after stalls");
   endtask
@@ -1394,6 +1451,13 @@ module albion_ota_tb;
         start_calibration(SET_B, 3);
         wait_cycles(30000);
       end
+      // mid-refresh, with lane writes in flight
+      if (n == 4) begin
+        configure(SET_B);
+        start_calibration(SET_B, 3);
+        while (meas_state != MEAS_DONE) @(posedge clk_main);
+        expect_reg(REG_STATUS, 32'h3, PHASE_REFRESH, "refresh before main reset");
+      end
       wait_cycles(500 + int'(random_below(3000)));
       if (n % 3 == 1) begin
         tgt_inject_first = 1'b1;
@@ -1469,7 +1533,8 @@ module albion_ota_tb;
     drain();
   endtask
 
-  // Identity chamber, sub-bands 24 dB apart with two repetitions, saturating coefficients.
+  // Identity chamber, sub-bands 24 dB apart with two repetitions, saturating coefficients,
+  // and a condition number of 8, which gives pivots below 1/16.
   task automatic run_levels();
     start_traffic();
     calibrate(SET_IDENT, 3);
@@ -1483,6 +1548,10 @@ module albion_ota_tb;
     wait_swap();
     run_frames(1);
     check_sticky(ST_COEF_SAT, ST_STICKY, "weak chamber");
+    calibrate(SET_COND, 3);
+    wait_swap();
+    run_frames(1);
+    check_sticky(meta_flags(SET_COND), ST_STICKY, "condition number 8");
     drain();
   endtask
 
@@ -1502,7 +1571,7 @@ module albion_ota_tb;
     drain();
   endtask
 
-  // Pilot count of four.
+  // Pilot count of four, then one with shift 7, so every pilot sum stays below 2^12.
   task automatic run_counts();
     start_traffic();
     ifft_mode = 1;
@@ -1510,6 +1579,10 @@ module albion_ota_tb;
     calibrate(SET_A_N4, 3);
     wait_swap();
     run_frames(1);
+    calibrate(SET_COND_SH7, 3);
+    wait_swap();
+    run_frames(1);
+    check_sticky(meta_flags(SET_COND_SH7), ST_STICKY, "pilot shift 7");
     drain();
   endtask
 

@@ -28,6 +28,7 @@ CHAMBERS = [
     lambda: stimulus.level_chamber("level24", 13, 4.5),
     lambda: stimulus.delay_chamber("delays", 14),
     lambda: stimulus.random_chamber("weak", 15, 0.12, 0.18),
+    lambda: stimulus.conditioned_chamber("cond", 16, 2.5, 3.5, 0.12),
 ]
 
 LAMBDA = inv.LAMBDA_RESET
@@ -44,6 +45,8 @@ SETS = [
     ("a_n2",     0,       1,     1,     LAMBDA),
     ("a_psat",   0,       1,     0,     LAMBDA),
     ("weak",     5,       0,     0,     0x0000),
+    ("cond",     6,       0,     0,     LAMBDA),
+    ("cond_sh7", 6,       0,     7,     LAMBDA),
 ]
 
 
