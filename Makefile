@@ -11,8 +11,8 @@ NUM_CORES  ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: all test ci bench model-test xcheck unit signoff-function signoff-early signoff \
-        floorplan-check clean
+.PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
+        floorplan-check own-checks scan-flush slvt-share utilization clean
 
 all: place
 
@@ -36,19 +36,49 @@ unit:
 	bash tests/unit/run_all.sh
 
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/function
 
 # ------------------------------------------------------------------
 # Implementation
 # ------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/post.mk
+include flow/handoff.mk
 
 signoff-early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-floorplan-check: $(PLACED_ODB)
-	$(FLOORPLAN_CHECK)
+# Judged on the stitched database, so that the chain count is held too
+floorplan-check: $(FLOW_BUILD)/3_scan.odb
+	cd $(PROJECT_ROOT) && openroad -python -no_splash -exit checks/floorplan_check.py \
+	    --floorplan $(FLOORPLAN_ODB) --placed $(FLOW_BUILD)/3_scan.odb
+
+# ------------------------------------------------------------------
+# Own checks of what the sign-off command does not measure
+# ------------------------------------------------------------------
+
+scan-flush: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) checks/scan_flush.py --netlist $(FLOW_BUILD)/6_final.v --chains $(FLOW_BUILD)/scan_chains.json
+
+slvt-share: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) checks/slvt_share.py $(FLOW_BUILD)/6_final.odb
+
+utilization: $(FLOW_BUILD)/2_1_floorplan.odb
+	$(PYTHON) checks/utilization.py $(FLOW_BUILD)/2_1_floorplan.odb
+
+own-checks: xcheck scan-flush slvt-share utilization
+
+# ------------------------------------------------------------------
+# Whole sign-off from a clean checkout to GDS
+# ------------------------------------------------------------------
+
+# The own checks' verdict lines and the command's figures (runs/signoff.csv) are written to runs/.
+signoff: gds
+	$(MAKE) -k own-checks 2>&1 | tee $(BUILD)/own_checks.log; true
+	grep -E '(PASS|FAIL)' $(BUILD)/own_checks.log > runs/own_checks.txt; true
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff.log
+	! grep -q FAIL runs/own_checks.txt
 
 # ------------------------------------------------------------------
 # Test command of the README and CI

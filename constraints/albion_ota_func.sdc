@@ -30,7 +30,10 @@ set_case_analysis 0 [get_ports scan_en]
 # ==================================================================
 # Boundary
 # ==================================================================
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views are written without the driver, whose delay would be counted into every arc.
+if {![info exists ::handoff_views] || !$::handoff_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ==================================================================

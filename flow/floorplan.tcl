@@ -109,9 +109,10 @@ puts [format "floorplan: coefficient row to x %.3f, pilot row from x %.3f, gap b
 # ==================================================================
 # Pins
 # ==================================================================
-# Pins on the vertical edges alternate between M4 and M6, on the horizontal edges between M5 and M7, each 0.2 um
-# long and inside the die. Pins on the horizontal edges stay clear of the M9 straps, because the stacked vias to
-# the edge rail run up under them.
+# Pins on the vertical edges alternate between M4 and M6, each 0.2 um long and inside the die. Pins on the
+# horizontal edges are on M5 tracks only and stay clear of the M9 straps, because the stacked vias to the edge rail
+# run up under them. M7 pins there were left without an access point by the router (DRT-0255) wherever an M9
+# strap stood within 2 um.
 set m9_width  1.6
 set m9_pitch  10.0
 set m9_offset 2.0
@@ -130,6 +131,7 @@ proc place_pins {names edge start pitch layers} {
             while {[under_strap $offset]} {
                 set offset [expr {$offset + $pitch}]
             }
+            set offset [expr {0.012 + round(($offset - 0.012) / 0.048) * 0.048}]
         }
         switch $edge {
             west  { set location [list 0.1 $offset]; set size {0.2 0.048} }
@@ -161,15 +163,15 @@ place_pins $ifft_pins west [expr {$coef_y - 40.0}] 0.96 {M4 M6}
 
 # register port in the mouth of coefficient channel 0
 set reg_pins [concat clk_reg rst_reg_n reg_req reg_ack reg_write [bus reg_addr 6] [bus reg_wdata 32] [bus reg_rdata 32]]
-place_pins $reg_pins north [expr {$margin + $macro_width + 0.3}] 0.09 {M5 M7}
+place_pins $reg_pins north [expr {$margin + $macro_width + 0.3}] 0.096 {M5 M5}
 
 # pilot bins in the mouth of the westmost pilot channel
 set plt_pins [concat plt_valid plt_ready plt_first [bus plt_data 32]]
-place_pins $plt_pins south [expr {$pilot_row_start + 0.6}] 0.384 {M5 M7}
+place_pins $plt_pins south [expr {$pilot_row_start + 0.6}] 0.384 {M5 M5}
 
 # main clock and reset between the scan inputs and outputs on the south edge of the west leg
 set test_pins [concat scan_en [bus scan_in 16] clk_main rst_main_n [bus scan_out 16]]
-place_pins $test_pins south [expr {0.25 * $pilot_row_start}] 0.96 {M5 M7}
+place_pins $test_pins south [expr {0.25 * $pilot_row_start}] 0.96 {M5 M5}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -1,0 +1,374 @@
+# ------------------------------------------------------------------
+# cts.tcl - clock trees, macro clock advance and timing repair
+# ------------------------------------------------------------------
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# ------------------------------------------------------------------
+# Libraries and design
+# ------------------------------------------------------------------
+
+define_corners ss ff tt
+foreach file $::env(SLOW_LIB_FILES)    { read_liberty -corner ss $file }
+foreach file $::env(FAST_LIB_FILES)    { read_liberty -corner ff $file }
+foreach file $::env(TYPICAL_LIB_FILES) { read_liberty -corner tt $file }
+
+read_db $results/3_scan.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+
+# scan_en stays free in the flow so that repair sees the shift paths too. The sign-off modes fix it.
+unset_case_analysis [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform's clock wire estimate is 51 ohm/um, and the tree is routed on M5 and above.
+set_wire_rc -clock -layer M5
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------
+# Macro clock pins off the tree builder
+# ------------------------------------------------------------------
+
+# Left to the tree builder, the macros get a tree of their own whose arrivals spread over
+# 150 ps or more. They are hung on the register tree by hand once it is built.
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set macro_root [[[lindex $macros 0] findITerm clk] getNet]
+foreach inst $macros { [$inst findITerm clk] disconnect }
+puts "macro clock pins    [format %7d [llength $macros]]"
+
+# ------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------
+
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf                     BUFx12_ASAP7_75t_L \
+    -buf_list                     $tree_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size         12 \
+    -sink_clustering_max_diameter 25 \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Taps on the register tree
+# ------------------------------------------------------------------
+
+set wire_delay 0.25
+
+proc microns {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+proc pin_centre {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+proc late_arrival {pin} { return [get_property [get_pins $pin] arrival_max_rise] }
+
+# The clock port behind a net, or nothing where the path passes a clock gate and gated is 0.
+proc clock_port {net {gated 1}} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            if {!$gated} { return "" }
+            return [clock_port [[$inst findITerm CLK] getNet]]
+        }
+        return [clock_port [[$inst findITerm A] getNet] $gated]
+    }
+    return ""
+}
+
+# Connects pin to the ungated tree net that brings the mean arrival at the probe pins
+# closest to target. Arrivals are guessed from the tap's driver and the distance to the
+# nearest pin of the tap, and the best guesses are measured in place. Taps within reach
+# are preferred, and the five nearest serve where none is.
+proc hang {pin probes target taps reach} {
+    global wire_delay
+    lassign [pin_centre $pin] px py
+    set near {}
+    set all  {}
+    foreach tap $taps {
+        lassign $tap net arrival points
+        set distance [tcl::mathfunc::min {*}[lmap {x y} $points { expr {abs($x - $px) + abs($y - $py)} }]]
+        set guess [list $net [expr {$arrival + $wire_delay * $distance}]]
+        lappend all [list $distance {*}$guess]
+        if {$distance <= $reach} { lappend near $guess }
+    }
+    if {![llength $near]} {
+        set near [lmap item [lrange [lsort -real -index 0 $all] 0 4] { lrange $item 1 2 }]
+    }
+
+    set correction 0.0
+    set tried {}
+    set best {}
+    for {set attempt 0} {$attempt < 6 && [llength $tried] < [llength $near]} {incr attempt} {
+        set ranked [lsort -real -index 0 [lmap guess $near {
+            if {[lindex $guess 0] in $tried} continue
+            list [expr {abs([lindex $guess 1] + $correction - $target)}] {*}$guess
+        }]]
+        lassign [lindex $ranked 0] score net guess
+        lappend tried $net
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        set arrival [tcl::mathop::/ [tcl::mathop::+ {*}[lmap probe $probes { late_arrival $probe }]] [llength $probes]]
+        set correction [expr {$arrival - $guess}]
+        if {![llength $best] || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $net $arrival]
+        }
+        if {abs($arrival - $target) < 5.0} break
+    }
+    $pin disconnect
+    $pin connect [lindex $best 0]
+    return $best
+}
+
+# Mean arrival of the flops on each clock, at the slow corner
+set sums   {}
+set counts {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set port [clock_port [$iterm getNet]]
+    if {![dict exists $sums $port]} { dict set sums $port 0.0 }
+    dict incr counts $port
+    dict set sums $port [expr {[dict get $sums $port] + [late_arrival [get_full_name $pin]]}]
+}
+set means [dict map {port sum} $sums { expr {$sum / [dict get $counts $port]} }]
+
+# Tree nets by clock, with their driver's arrival and the places of their pins
+proc pin_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] { lappend points {*}[pin_centre $iterm] }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] placed x y
+        lappend points [microns $x] [microns $y]
+    }
+    return $points
+}
+
+set taps {}
+foreach clock [all_clocks] {
+    set bterm [$block findBTerm [get_full_name [get_property $clock sources]]]
+    dict lappend taps [$bterm getName] [list [$bterm getNet] 0.0 [pin_points [$bterm getNet]]]
+}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set port [clock_port $net 0]
+    if {$port eq ""} continue
+    dict lappend taps $port [list $net [late_arrival "[$inst getName]/Y"] [pin_points $net]]
+}
+
+# ------------------------------------------------------------------
+# Macros on the register tree
+# ------------------------------------------------------------------
+
+# Every macro input needs 50 ps of hold. Each channel's macros get a buffer fed from the
+# nearby net of the register tree that brings them closest to macro_advance ahead of the
+# flops, so most of that hold comes from the clock and not from delay cells. A tree level,
+# and so the channel buffer too, takes about 60 ps at SS.
+set macro_advance 80.0
+set channel_reach 30.0
+set macro_port    [clock_port $macro_root]
+set target        [expr {[dict get $means $macro_port] - $macro_advance}]
+
+# Channels: macros whose clock pins lie within channel_reach of each other
+set channels {}
+foreach inst $macros {
+    lassign [pin_centre [$inst findITerm clk]] x y
+    set home ""
+    dict for {key channel} $channels {
+        lassign [dict get $channel centre] cx cy
+        if {abs($x - $cx) + abs($y - $cy) < $channel_reach} { set home $key; break }
+    }
+    if {$home eq ""} {
+        set home [dict size $channels]
+        dict set channels $home [dict create centre [list $x $y] members {}]
+    }
+    dict with channels $home { lappend members $inst }
+}
+
+set scale [$block getDbUnitsPerMicron]
+dict for {number channel} $channels {
+    dict with channel {}
+    lassign $centre cx cy
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clkbuf_macro_$number"]
+    $buffer setLocation [expr {int($cx * $scale)}] [expr {int($cy * $scale)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clk_macro_$number"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach inst $members { [$inst findITerm clk] connect $net }
+
+    set probes [lmap inst $members { string cat [$inst getName] /clk }]
+    lassign [hang [$buffer findITerm A] $probes $target [dict get $taps $macro_port] 100.0] tap arrival
+    puts [format "macro channel %2d  %d macros  on %-30s %6.1f ps ahead of the flops" \
+        $number [llength $members] [$tap getName] [expr {[dict get $means $macro_port] - $arrival}]]
+}
+
+# ------------------------------------------------------------------
+# Port registers near the mean arrival
+# ------------------------------------------------------------------
+
+# Port budgets count from the mean arrival, so a link-port register far from it loses
+# that difference. Such registers move to a tree net that arrives near the mean.
+set link_inputs  [get_ports -quiet -filter "direction == input"  {tgt_* plt_* ifft_* reg_*}]
+set link_outputs [get_ports -quiet -filter "direction == output" {tgt_* plt_* ifft_* reg_*}]
+set port_registers {}
+if {[llength $link_inputs]} {
+    foreach path_end [find_timing_paths -from $link_inputs -group_path_count 100000 -endpoint_path_count 1] {
+        lappend port_registers [get_full_name [get_cells -of_objects [$path_end pin]]]
+    }
+}
+if {[llength $link_outputs]} {
+    foreach path_end [find_timing_paths -to $link_outputs -group_path_count 100000 -endpoint_path_count 1] {
+        lappend port_registers [get_full_name [get_cells -of_objects [lindex [[$path_end path] pins] 0]]]
+    }
+}
+set port_registers [lsort -unique $port_registers]
+
+proc port_offsets {names} {
+    global means
+    set offsets {}
+    foreach name $names {
+        set pin [[ord::get_db_block] findInst $name]
+        if {$pin eq "NULL"} continue
+        set pin [$pin findITerm CLK]
+        if {$pin eq "NULL"} continue
+        set port [clock_port [$pin getNet]]
+        if {![dict exists $means $port]} continue
+        lappend offsets [list $name $port [expr {[late_arrival $name/CLK] - [dict get $means $port]}]]
+    }
+    return $offsets
+}
+
+set moved 0
+foreach item [port_offsets $port_registers] {
+    lassign $item name port offset
+    set window [expr {max(0.05 * [get_property [get_clocks $port] period], 30.0)}]
+    if {abs($offset) <= 0.6 * $window} continue
+    set pin [[$block findInst $name] findITerm CLK]
+    if {[clock_port [$pin getNet] 0] eq ""} continue
+    hang $pin $name/CLK [dict get $means $port] [dict get $taps $port] 60.0
+    incr moved
+}
+puts "port registers moved [format %6d $moved]"
+
+# ------------------------------------------------------------------
+# Legalize the tree
+# ------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_design -slew_margin 10 -cap_margin 10
+
+# Hold buffers come from the LVT and RVT delay cells.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+
+repair_timing -setup -repair_tns 100 -setup_margin 10 -verbose
+
+# Vt swaps in setup repair spend the SLVT share, which the specification caps at 32% of
+# the cells. Above 30%, cells with slack to spare go back to a slower Vt.
+proc slvt_share {} {
+    set total 0
+    set slvt  0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match CORE_WELLTAP* [$master getType]]} continue
+        incr total
+        if {[string match *_SL [$master getName]]} { incr slvt }
+    }
+    return [expr {100.0 * $slvt / $total}]
+}
+puts "slvt share          [format %7.2f [slvt_share]] %"
+if {[slvt_share] > 30.0} {
+    repair_timing -recover_power 100 -verbose
+    puts "slvt share          [format %7.2f [slvt_share]] % after recovery"
+}
+
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
+puts "hold buffers        [format %7d $hold_buffers]"
+foreach corner {ss ff} {
+    puts "hold slack $corner       [format %7.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]] ps"
+}
+
+# Clock pins at the typical corner, where the specification limits their slew
+proc typical_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set scene  [list [sta::find_scene tt]]
+    return [tcl::mathfunc::max [$vertex slew_scenes_string rise $scene max 0 2] \
+                               [$vertex slew_scenes_string fall $scene max 0 2]]
+}
+
+set slews {}
+foreach pin [all_registers -clock_pins] {
+    lappend slews [list [typical_slew $pin] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+puts "clock pin slew      [format %7.1f [lindex $slews 0 0]] ps at tt ([lindex $slews 0 1])"
+set over 0
+foreach item $slews {
+    if {[lindex $item 0] > 60.0} { incr over }
+}
+puts "clock pins over 60  [format %7d $over]"
+
+# Registers on the link ports against the mean arrival of their clock
+foreach port [dict keys $means] {
+    set window [expr {max(0.05 * [get_property [get_clocks $port] period], 30.0)}]
+    set worst 0.0
+    set outside 0
+    foreach item [port_offsets $port_registers] {
+        if {[lindex $item 1] ne $port} continue
+        set worst [expr {max($worst, abs([lindex $item 2]))}]
+        if {abs([lindex $item 2]) > $window} { incr outside }
+    }
+    puts [format "port registers %-8s worst %5.1f ps from the mean, %d outside %.0f ps" $port $worst $outside $window]
+}
+
+set file $reports/4_cts.rpt
+report_worst_slack -max         > $file
+report_tns                      >> $file
+report_clock_skew               >> $file
+report_clock_latency -scenes ss >> $file
+report_clock_latency -scenes ff >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+report_design_area              >> $file
+
+write_db $results/4_cts.odb
