@@ -766,9 +766,11 @@ between the rows wherever they share x.
 9.4  Pins
 =========
 
-Pins on vertical edges use M4 and M6, and pins on horizontal edges M5 and
-M7, alternating within a group. Each pin is 0.2 um long and ends on the
-die edge. The pins are placed by coordinates, because automatic pin
+Pins on vertical edges use M4 and M6, alternating within a group. Pins on
+horizontal edges sit on M5 tracks only. M7 pins there were left without an
+access point by the detailed router wherever an M9 strap stood within
+about 2 um (run 04), so M7 is not used for pins. Each pin is 0.2 um long
+and ends on the die edge. The pins are placed by coordinates, because automatic pin
 placement is not reliable on a polygon die. Pins on the north and south
 edges skip the positions of the M9 straps, because the stacked vias of
 the edge rail run up under them. The pin groups are listed below.
@@ -779,11 +781,11 @@ Group                                  Pins  Place
 ``tgt_*``                              35    Notch inner edge (x = 225.23),
                                              y = 124.0 to 156.7
 ``ifft_*``                             35    West edge, y = 74.5 to 107.2
-``plt_*``                              35    South edge, x = 168.4 to 197.6, from the
+``plt_*``                              35    South edge, x = 168.3 to 197.5, from the
                                              mouth of pilot channel A
-``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, x = 21.3 to 33.2, mouth of
+``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, x = 21.3 to 33.6, mouth of
                                              channel 0
-``clk_main``, ``rst_main_n``,          35    South edge, x = 41.9 to 107.2, the clock
+``clk_main``, ``rst_main_n``,          35    South edge, x = 42.0 to 107.2, the clock
 ``scan_*``                                   and reset between the scan inputs and
                                              outputs
 =====================================  ====  =========================================
