@@ -5,23 +5,28 @@ Implementation runs
 ------
 
 Each run of the flow that decided something is listed in the table below, newest last. Timing is setup at SS
-with 5% OCV, 35 ps of uncertainty and ideal clocks, from placement parasitics. Area is the standard-cell area
-without macros and taps, and cells count every placed standard cell, taps included. A dash marks a figure that
-the run's last stage does not measure. The repository had no commit when these runs were made.
+and hold at SS and FF (the worse is given) with 5% OCV and 35 ps of uncertainty, with ideal clocks and placement
+parasitics up to detailed placement and propagated clocks after the tree. Area is the standard-cell area without
+macros and taps, and cells count every placed standard cell, taps included. A dash marks a figure that the run's
+last stage does not measure. Runs 01 to 03 ran on scripts that had not landed yet; the commit column gives the RTL
+they ran on, and the scripts landed in 2dd26d9 as run 03 used them.
 
-===  ==========  ======  ===============  ========  ========  ====  ========  ===  ========  ======
-Run  Date        Commit  Stage reached    WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area um2  Cells
-===  ==========  ======  ===============  ========  ========  ====  ========  ===  ========  ======
-01   2026-12-25  none    detailed place   +7.6      0         \-    \-        \-   12,167    96,082
-02   2026-12-25  none    detailed place   +95.6     0         \-    \-        \-   9,911     77,087
-03   2026-12-25  none    detailed place   +95.6     0         \-    \-        \-   9,911     77,087
-===  ==========  ======  ===============  ========  ========  ====  ========  ===  ========  ======
+===  ==========  =======  ==============  ========  ========  =========  ========  ===  ========  ======
+Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area um2  Cells
+===  ==========  =======  ==============  ========  ========  =========  ========  ===  ========  ======
+01   2026-12-25  7c730d8  detailed place  +7.6      0         \-         \-        \-   12,167    96,082
+02   2026-12-25  0f1a916  detailed place  +95.6     0         \-         \-        \-   9,911     77,087
+03   2026-12-25  e7ca748  detailed place  +95.6     0         \-         \-        \-   9,911     77,087
+04   2026-12-25  2dd26d9  global route    +9.8      0         +10.0      0         \-   \-        80,569
+===  ==========  =======  ==============  ========  ========  =========  ========  ===  ========  ======
 
 2 Records
 ---------
 
 - ``run01.rst``: first synthesis and placement of the full RTL.
 - ``run02.rst``: reduced inversion engine, pins inside the die.
+- ``run04.rst``: scan chains, clock trees, global route; detailed route stopped on M7 edge pins.
+- ``mutants.rst``: coverage and mutants, and the tests that answered the survivors.
 
 Run 03 repeated run 02 on a later RTL (top level and pilot store) with the final stage scripts. Its cell counts and
 figures equal those of run 02, so it has no record of its own.
