@@ -164,8 +164,10 @@ The findings, their severity and their fixes are listed in the table below.
        chain balance.
      - Runs 02 and 03: 10,152 flops swapped to SDFHx1 and the 4 reset
        synchronizer flops kept. The floorplan check fails on any
-       plain flop left. Their exclusion from the chains is not
-       checked yet, because no recorded run has stitched them.
+       plain flop left. Run 04: the stitching script leaves the 4
+       synchronizer flops out, errors on any other flop without a scan
+       version, and the floorplan check counts 16 chains from
+       ``scan_in`` to ``scan_out`` with every scan input connected.
    * - R11
      - With probes separated by cyclic offsets 0, 2, 8 and 10 across a
        sub-band, a chamber delay of 4 samples leaks about -32 dB between
@@ -186,8 +188,10 @@ The findings, their severity and their fixes are listed in the table below.
        ties aside, with the placed count reported beside it. The macro
        clock pins are advanced by the tree to cut hold buffering.
      - Runs 01 to 03: ``INV_LANES`` set on the synthesized count, placed
-       count 77,087. Not yet run: the hold buffering at the macro
-       inputs needs the clock-tree run.
+       count 77,087. Run 04: the macro clock pins are hung on the
+       register tree after it is built and clock 48 to 114 ps ahead of
+       the flops at SS, and hold repair added no cell at any macro
+       input (2,057 delay cells in all, 1,503 of them on scan inputs).
    * - R13
      - The read address runs about 260 um from the input register to the
        address pins at the top of the channels, and the inversion write
