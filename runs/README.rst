@@ -11,14 +11,15 @@ macros and taps, and cells count every placed standard cell, taps included. A da
 last stage does not measure. Runs 01 to 03 ran on scripts that had not landed yet; the commit column gives the RTL
 they ran on, and the scripts landed in 2dd26d9 as run 03 used them.
 
-===  ==========  =======  ==============  ========  ========  =========  ========  ===  ========  ======
-Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area um2  Cells
-===  ==========  =======  ==============  ========  ========  =========  ========  ===  ========  ======
-01   2026-12-25  7c730d8  detailed place  +7.6      0         \-         \-        \-   12,167    96,082
-02   2026-12-25  0f1a916  detailed place  +95.6     0         \-         \-        \-   9,911     77,087
-03   2026-12-25  e7ca748  detailed place  +95.6     0         \-         \-        \-   9,911     77,087
-04   2026-12-25  2dd26d9  global route    +9.8      0         +10.0      0         \-   \-        80,569
-===  ==========  =======  ==============  ========  ========  =========  ========  ===  ========  ======
+===  ========  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
+Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area um2  Cells
+===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
+01   2026-12-25  7c730d8  detailed place  +7.6      0         \-         \-        \-      12,167    96,082
+02   2026-12-25  0f1a916  detailed place  +95.6     0         \-         \-        \-      9,911     77,087
+03   2026-12-25  e7ca748  detailed place  +95.6     0         \-         \-        \-      9,911     77,087
+04   2026-12-25  2dd26d9  global route    +9.8      0         +10.0      0         \-      \-        80,569
+05   2026-12-25  f38777d  global route    +9.0      0         +10.0      0         18,199  \-        80,472
+===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
 ---------
@@ -26,6 +27,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run01.rst``: first synthesis and placement of the full RTL.
 - ``run02.rst``: reduced inversion engine, pins inside the die.
 - ``run04.rst``: scan chains, clock trees, global route; detailed route stopped on M7 edge pins.
+- ``run05.rst``: M5 edge pins; detailed route left with 18,199 violations after three iterations.
 - ``mutants.rst``: coverage and mutants, and the tests that answered the survivors.
 
 Run 03 repeated run 02 on a later RTL (top level and pilot store) with the final stage scripts. Its cell counts and
