@@ -11,7 +11,6 @@ macros and taps, and cells count every placed standard cell, taps included. A da
 last stage does not measure. Runs 01 to 03 ran on scripts that had not landed yet; the commit column gives the RTL
 they ran on, and the scripts landed in 2dd26d9 as run 03 used them.
 
-===  ========  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area um2  Cells
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 01   2026-12-25  7c730d8  detailed place  +7.6      0         \-         \-        \-      12,167    96,082
