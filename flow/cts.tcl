@@ -55,6 +55,10 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 25 \
     -repair_clock_nets
 
+# The leaves of the pilot accumulator's gated branches span up to 58 um and gave 109 ps of clock-pin slew at TT
+# against the kit's 60 ps, so long clock wires are buffered again at a shorter length.
+repair_clock_nets -max_wire_length 35
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

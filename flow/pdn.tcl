@@ -21,7 +21,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
     -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+
+# A full-width stack under each 1.6 um strap closed 44 M3 tracks of every 139 and left the detailed router with
+# thousands of M3 shorts, so each stack is four cuts wide.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4
 
 define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE
 add_pdn_connect -grid rams -layers {M4 M9}
