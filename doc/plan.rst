@@ -821,8 +821,8 @@ after detailed placement in runs 02 and 03.
 Each stack from a rail to M9 is four cuts wide (0.14 um on V2 to 0.29 um
 on V7) rather than the strap's full 1.6 um. Full-width stacks closed 44
 of every 139 M3 tracks under the strap columns, and the detailed router
-was left with 13,610 M3 shorts in run 05. A stack of four cuts carries
-the few milliamperes of one rail crossing with ample margin.
+was left with 13,610 M3 shorts in run 05. The drop through the narrower
+stacks has not been analysed yet.
 
 M8 runs parallel to the rails, so the rails are fed only where M9 crosses
 them. The M9 straps of both nets must therefore cross every macro channel,

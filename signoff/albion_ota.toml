@@ -115,3 +115,43 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other"
+
+# ------------------------------------------------------------------
+# Crossings between clk_main and clk_reg
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_main_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and released through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_main_n", "rst_reg_n"]
+reason = "each domain samples the other domain's reset pin as a level through two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_out", "u_regs.ack_main"]
+reason = "four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.write_q", "u_regs.address_q", "u_regs.wdata_q"]
+reason = "held stable from clk_reg while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_file.*"]
+to     = ["u_regs.reg_rdata*"]
+reason = "read data is loaded into reg_rdata only at the rise of the synchronized acknowledge"
