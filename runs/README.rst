@@ -8,9 +8,12 @@ Each run of the flow that decided something is listed in the table below, newest
 and hold at SS and FF (the worse is given) with 5% OCV and 35 ps of uncertainty, with ideal clocks and placement
 parasitics up to detailed placement and propagated clocks after the tree. Area is the standard-cell area without
 macros and taps, and cells count every placed standard cell, taps included. A dash marks a figure that the run's
-last stage does not measure. Runs 01 to 03 ran on scripts that had not landed yet; the commit column gives the RTL
+last stage does not measure. The DRC column gives the detailed router's violations after its last finished
+iteration, where it ran. Runs 01 to 03 ran on scripts that had not landed yet; the commit column gives the RTL
 they ran on, and the scripts landed in 2dd26d9 as run 03 used them.
 
+Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area um2  Cells
+===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area um2  Cells
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 01   2026-12-25  7c730d8  detailed place  +7.6      0         \-         \-        \-      12,167    96,082
@@ -18,6 +21,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 03   2026-12-25  e7ca748  detailed place  +95.6     0         \-         \-        \-      9,911     77,087
 04   2026-12-25  2dd26d9  global route    +9.8      0         +10.0      0         \-      \-        80,569
 05   2026-12-25  f38777d  global route    +9.0      0         +10.0      0         18,199  \-        80,472
+06   2026-12-25  ae6fff6  global route    +7.6      0         +10.2      0         22,239  \-        80,501
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -27,6 +31,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run02.rst``: reduced inversion engine, pins inside the die.
 - ``run04.rst``: scan chains, clock trees, global route; detailed route stopped on M7 edge pins.
 - ``run05.rst``: M5 edge pins; detailed route left with 18,199 violations after three iterations.
+- ``run06.rst``: narrow rail stacks and rebuffered clock leaves; detailed route not finished in the session.
 - ``mutants.rst``: coverage and mutants, and the tests that answered the survivors.
 
 Run 03 repeated run 02 on a later RTL (top level and pilot store) with the final stage scripts. Its cell counts and
