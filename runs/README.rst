@@ -21,7 +21,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 03   2026-12-25  e7ca748  detailed place  +95.6     0         \-         \-        \-      9,911     77,087
 04   2026-12-25  2dd26d9  global route    +9.8      0         +10.0      0         \-      \-        80,569
 05   2026-12-25  f38777d  global route    +9.0      0         +10.0      0         18,199  \-        80,472
-06   2026-12-25  ae6fff6  global route    +7.6      0         +10.2      0         22,239  \-        80,501
+06   2026-12-25  ae6fff6  GDS             +39.9     0         -2.0       0         0       \-        80,501
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -31,7 +31,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run02.rst``: reduced inversion engine, pins inside the die.
 - ``run04.rst``: scan chains, clock trees, global route; detailed route stopped on M7 edge pins.
 - ``run05.rst``: M5 edge pins; detailed route left with 18,199 violations after three iterations.
-- ``run06.rst``: narrow rail stacks and rebuffered clock leaves; detailed route not finished in the session.
+- ``run06.rst``: narrow rail stacks and rebuffered clock leaves; routed with no violation and streamed.
 - ``mutants.rst``: coverage and mutants, and the tests that answered the survivors.
 
 Run 03 repeated run 02 on a later RTL (top level and pilot store) with the final stage scripts. Its cell counts and

@@ -7,8 +7,9 @@ Run 06: narrow rail stacks and rebuffered clock leaves
 Run 06 repeats the flow from the floorplan with the two fixes that run 05 called for: rail-to-M9 via stacks four
 cuts wide instead of the strap's 1.6 um, and ``repair_clock_nets -max_wire_length 35`` after the tree. Global
 routing gained 14% of routing resources, kept no overflow and met setup and hold. The detailed router started
-with 39% fewer violations and almost no M3 shorts, but it was still in its second iteration when the session
-ended, so there is no routed database or GDS from this run. The figures are compared in the table below.
+with 39% fewer violations and almost no M3 shorts, and ended after 64 minutes with none. The block was filled,
+extracted with the platform's rules and streamed to GDS. The figures are compared in the table below; the final
+timing is the flow's own report on its extraction (setup at SS, hold at SS and FF, scan enable free).
 
 =======================================  ====================  ====================
 Figure                                   Run 05                Run 06
@@ -24,8 +25,16 @@ Setup WNS at SS, global route            +9.0 ps               +7.6 ps
 Hold at SS / FF, global route            +24.2 / +10.0 ps      +23.1 / +10.2 ps
 Instances after global route             80,472                80,501
 Detailed route, iteration 0              36,477 violations     22,239 violations
-M3 shorts after iteration 0 or 2         13,610 (iteration 2)  643 (iteration 0)
+Detailed route, last iteration           18,199 (stopped)      0 (iteration 6)
+Signal wire length                       \-                    490,783 um
+Setup WNS / TNS at SS, final             \-                    +39.9 ps / 0
+Hold at SS / FF, final                   \-                    +12.9 / -2.0 ps
+SLVT share, final                        \-                    21.43% of 73,440
 =======================================  ====================  ====================
+
+The final hold misses at FF are scan-shift paths between neighbouring chain flops on different clock branches
+(for example ``u_coef_store/coef_row2[12]`` into the scan input of ``u_regs/u_file/lambda_q[11]``, -2.03 ps).
+They are left to a scripted ECO stage on the routed database.
 
 2 Detailed route
 ----------------
@@ -41,12 +50,12 @@ M2 shorts (1,882)::
     Short                0   1882     68    643      5    120     16     23      1     10      3     14
     eolKeepOut           0   8361      0    484      0    120      0     43      0     54      0     10
 
-Iteration 1 had reached 16,726 at 30%. An iteration takes about 18 minutes on 8 threads at 28 GB, so the route
-needs more time than the session had left. It restarts from ``build/flow/5_grt.odb``.
+The violations fell to 1,828 after iteration 2, 63 after iteration 3, 2 after iteration 4 and none after
+iteration 6, at a peak of 31.7 GB on 8 threads.
 
 3 Not checked
 -------------
 
-No routed database exists, so the whole sign-off run, the GDS, IR drop, DRC and LVS, the hand-off views and the
-scan flush on the final netlist were not run. The clock-pin slew figure is from the tree's own placement-parasitic
-estimate at TT, not from extracted parasitics.
+The whole sign-off run on this database was started at the end of the session; runs/signoff_run06.rst gives what
+it reached. The hand-off views were not written. The clock-pin slew figure is from the tree's own
+placement-parasitic estimate at TT.
