@@ -133,12 +133,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ot
 scheme = "reset"
 from   = ["rst_main_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "both resets are asserted asynchronously and released through their own synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_main_n", "rst_reg_n"]
-reason = "each domain samples the other domain's reset pin as a level through two flip-flops"
+reason = "both resets are asserted asynchronously and released through their own synchronizers; each domain also samples the other reset pin through two flip-flops"
 
 [[crossing]]
 scheme = "synchroniser"
