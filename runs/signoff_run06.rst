@@ -28,7 +28,16 @@ lvs        PASS     7 of 7
 grid       PASS     7 of 7
 power      PASS     4 of 4
 macros     PASS     7 of 7
+corners    PASS     11 of 11
+gatesim    PASS     24 of 24 (the bench on the synthesized and the final netlist)
+drc        FAIL     3 of 7: M4.W.3 (22) and M5.W.3 (124) on the 0.048 um pins, M7.W.2 (376) on the pads
+                    of the macro grid's full-width stacks, V6.S.1-2-3 (18,469) in the grid's via arrays
+mutants    PASS     2 of 2
 =========  =======  ==================================================================================
+
+The drc markers are listed in ``signoff/pending`` with their causes. All four come from the pins and the power
+grid, not from the router, and each has a direct fix in flow/floorplan.tcl (pin width) or flow/pdn.tcl (cut pitch
+and stack width of the macro grid).
 
 2 Own checks
 ------------
