@@ -42,9 +42,11 @@ The findings, their severity and their fixes are listed in the table below.
        wherever the rows share x.
      - Floorplan check on run 03: rows, orientations, channels and no
        overlaps, with 28.37 um between the rows where they share x.
-       The placement of apply column 3 against the pilot row is not
-       checked yet, because the flow sets no regions and no placement
-       picture has been recorded.
+       The flow sets no regions. The routed picture of run 06
+       (doc/img/albion_ota_routed.png) shows the apply cells west of
+       the pilot row and under the coefficient row, with the inversion
+       engine between them and the pilot macros, but no check holds
+       apply column 3 to its place.
    * - R2
      - The first sample of sub-band 5 is in the input register at edge 0.
        The macro latches address 5 at edge 1, the capture register holds
