@@ -43,10 +43,11 @@ The findings, their severity and their fixes are listed in the table below.
      - Floorplan check on run 03: rows, orientations, channels and no
        overlaps, with 28.37 um between the rows where they share x.
        The flow sets no regions. The routed picture of run 06
-       (doc/img/albion_ota_routed.png) shows the apply cells west of
-       the pilot row and under the coefficient row, with the inversion
-       engine between them and the pilot macros, but no check holds
-       apply column 3 to its place.
+       (doc/img/albion_ota_routed.png) shows the apply cells under the
+       coefficient row and in a band above the pilot row that reaches
+       the east edge, so the placer did not keep the band west of
+       x = 150 um. No macro overlaps, and no check holds apply column 3
+       to its place.
    * - R2
      - The first sample of sub-band 5 is in the input register at edge 0.
        The macro latches address 5 at edge 1, the capture register holds
