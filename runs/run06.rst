@@ -56,6 +56,6 @@ iteration 6, at a peak of 31.7 GB on 8 threads.
 3 Not checked
 -------------
 
-The whole sign-off run on this database was started at the end of the session; runs/signoff_run06.rst gives what
-it reached. The hand-off views were not written. The clock-pin slew figure is from the tree's own
+The whole sign-off run on this database is recorded in runs/signoff_run06.rst. The hand-off views were not
+written. The clock-pin slew figure is from the tree's own
 placement-parasitic estimate at TT.
