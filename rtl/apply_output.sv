@@ -19,7 +19,9 @@ module apply_output #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 
-  logic [32:0]             storage [DEPTH];
+  // A packed array, so that synthesis keeps these as named registers and does not fold the read pointer into a
+  // memory read port.
+  logic [DEPTH-1:0][32:0]  storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
@@ -71,19 +73,23 @@ module apply_output #(
   // ---------------------------------------------------------------
   // Port register
   // ---------------------------------------------------------------
+  logic [32:0] head;
+
+  assign head = storage[read_pointer];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
       port_first_q <= 1'b0;
     end else if (port_load) begin
       port_valid_q <= ~empty | in_valid;
-      port_first_q <= empty ? (in_valid & in_first) : storage[read_pointer][32];
+      port_first_q <= empty ? (in_valid & in_first) : head[32];
     end
   end
 
   always_ff @(posedge clk) begin
     if (port_load) begin
-      port_data_q <= empty ? in_data : storage[read_pointer][31:0];
+      port_data_q <= empty ? in_data : head[31:0];
     end
   end
 

@@ -129,6 +129,8 @@ module inv #(
   logic [3:0]  arrive_count;
   logic        load_valid;
   logic [4:0]  load_index;
+  logic [1:0]  load_index_high;
+  logic [1:0]  load_index_low;
   logic [39:0] load_sample;
   logic [3:0]  select;
 
@@ -156,13 +158,19 @@ module inv #(
   // Raw sums first, then read back through the value port and normalized.
   always_ff @(posedge clk) begin
     if (arrive) begin
-      load_sample <= pst_rd_data[40*select +: 40];
-      load_index  <= {arrive_count[3:2], 1'b1, arrive_count[1:0]};
+      load_sample     <= pst_rd_data[40*select +: 40];
+      load_index_high <= arrive_count[3:2];
+      load_index_low  <= arrive_count[1:0];
     end else if (state == NORMALIZE) begin
-      load_sample <= {read_v[0][43:24], read_v[0][19:0]};
-      load_index  <= normalize_index;
+      load_sample     <= {read_v[0][43:24], read_v[0][19:0]};
+      load_index_high <= normalize_index[4:3];
+      load_index_low  <= normalize_index[1:0];
     end
   end
+
+  // Every load goes to an odd-numbered column (bit 2 set), so that bit is not stored: synthesis would fold a
+  // register that always loads 1, and the register would then have no partner in the final netlist.
+  assign load_index = {load_index_high, 1'b1, load_index_low};
 
   // ------------------------------------------------------------------
   // Exponent and normalization

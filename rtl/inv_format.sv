@@ -25,7 +25,8 @@ module inv_format (
 
   logic [3:0] count;
   logic [1:0] valid;
-  logic [3:0] entry_q [2];
+  logic [3:0] entry_d1;
+  logic [3:0] entry_d2;
   logic [7:0] subband_q;
   logic [5:0] right;
   logic       sat_q;
@@ -55,8 +56,8 @@ module inv_format (
       subband_q <= subband;
       right     <= (signed'(shift) > 7'sd14) ? 6'd0 : 6'(7'sd14 - signed'(shift));
     end
-    entry_q[0] <= count;
-    entry_q[1] <= entry_q[0];
+    entry_d1 <= count;
+    entry_d2 <= entry_d1;
   end
 
   assign read_index = {count[3:2], 1'b1, count[1:0]};
@@ -133,7 +134,7 @@ module inv_format (
 
   logic [3:0] entry_out;
 
-  assign entry_out = entry_q[1];
+  assign entry_out = entry_d2;
 
   always_ff @(posedge clk) begin
     if (valid[1]) begin

@@ -103,7 +103,8 @@ module inv_lane (
   logic        pass_diag  [5];
   logic [23:0] operand_1;
   logic [23:0] operand_2;
-  logic [1:0]  correct;
+  // Kept in its own encoding, so that the register keeps its name and bits through synthesis.
+  (* fsm_encoding = "none" *) logic [1:0] correct;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
