@@ -133,11 +133,14 @@ proc place_pins {names edge start pitch layers} {
             }
             set offset [expr {0.012 + round(($offset - 0.012) / 0.048) * 0.048}]
         }
+        # A pin is one wire of the layer's own width: the kit forbids even multiples of the minimum width on M4
+        # and M5 (M4.W.3 and M5.W.3, which the 0.048 um pins of run 06 broke 146 times).
+        set wire [dict get {M4 0.024 M5 0.024 M6 0.032} $layer]
         switch $edge {
-            west  { set location [list 0.1 $offset]; set size {0.2 0.048} }
-            east  { set location [list [expr {$::notch_x + 2 * $::margin - 0.1}] $offset]; set size {0.2 0.048} }
-            south { set location [list $offset 0.1]; set size {0.048 0.2} }
-            north { set location [list $offset [expr {$::height + 2 * $::margin - 0.1}]]; set size {0.048 0.2} }
+            west  { set location [list 0.1 $offset]; set size [list 0.2 $wire] }
+            east  { set location [list [expr {$::notch_x + 2 * $::margin - 0.1}] $offset]; set size [list 0.2 $wire] }
+            south { set location [list $offset 0.1]; set size [list $wire 0.2] }
+            north { set location [list $offset [expr {$::height + 2 * $::margin - 0.1}]]; set size [list $wire 0.2] }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         incr index

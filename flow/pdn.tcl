@@ -24,10 +24,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 
 # A full-width stack under each 1.6 um strap closed 44 M3 tracks of every 139 and left the detailed router with
 # thousands of M3 shorts, so each stack is four cuts wide.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 4
+# pdngen's default via arrays put V6 cuts 34 nm apart where the kit's rules want 45 nm (V6.S.1-2-3, 18,469
+# markers in run 06), and V8 cuts need 57 nm. The cut pitch of 0.114 um keeps every cut layer of the stacks
+# clear of both.
+set cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch [list $cut_pitch $cut_pitch]
 
+# Full-width stacks on the macros' M4 pins left M7 pads 1.6 um wide, over the kit's 0.64 um maximum (M7.W.2, 376
+# markers in run 06), so these stacks are four cuts wide too.
 define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE
-add_pdn_connect -grid rams -layers {M4 M9}
+add_pdn_connect -grid rams -layers {M4 M9} -max_columns 4 -cut_pitch [list $cut_pitch $cut_pitch]
 
 pdngen
 
