@@ -12,7 +12,7 @@ NUM_CORES  ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
-        floorplan-check own-checks scan-flush slvt-share utilization clean
+        floorplan-check own-checks scan-flush slvt-share utilization handoff clean
 
 all: place
 
@@ -67,18 +67,20 @@ slvt-share: $(FLOW_BUILD)/6_final.odb
 utilization: $(FLOW_BUILD)/2_1_floorplan.odb
 	$(PYTHON) checks/utilization.py $(FLOW_BUILD)/2_1_floorplan.odb
 
-own-checks: xcheck scan-flush slvt-share utilization
+own-checks: xcheck scan-flush slvt-share utilization floorplan-check
 
 # ------------------------------------------------------------------
 # Whole sign-off from a clean checkout to GDS
 # ------------------------------------------------------------------
 
-# The own checks' verdict lines and the command's figures (runs/signoff.csv) are written to runs/.
+# The own checks' verdict lines go to runs/own_checks.txt and the command's figures to runs/signoff.csv. The
+# target fails if the command's verdict is SIGNOFF FAIL or any own check fails or can't run.
 signoff: gds
-	$(MAKE) -k own-checks 2>&1 | tee $(BUILD)/own_checks.log; true
-	grep -E '(PASS|FAIL)' $(BUILD)/own_checks.log > runs/own_checks.txt; true
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff.log
-	! grep -q FAIL runs/own_checks.txt
+	@mkdir -p runs
+	set -o pipefail; $(MAKE) -k own-checks 2>&1 | tee $(BUILD)/own_checks.log; echo $$? > $(BUILD)/own_checks.rc
+	grep -E '(PASS|FAIL)' $(BUILD)/own_checks.log > runs/own_checks.txt || true
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff.log
+	test "$$(cat $(BUILD)/own_checks.rc)" = 0
 
 # ------------------------------------------------------------------
 # Test command of the README and CI

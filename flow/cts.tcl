@@ -56,8 +56,10 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # The leaves of the pilot accumulator's gated branches span up to 58 um and gave 109 ps of clock-pin slew at TT
-# against the kit's 60 ps, so long clock wires are buffered again at a shorter length.
-repair_clock_nets -max_wire_length 35
+# against the kit's 60 ps, so long clock wires are buffered again at a shorter length. The global router keeps
+# leaf nets on the signal layers: in run 06 a 35 um leaf went over M2 and M3 for 72 um and its 14 pins had
+# 74 ps at TT, so the last wire to the sinks is kept to 20 um.
+repair_clock_nets -max_wire_length 20
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -228,7 +230,8 @@ dict for {number channel} $channels {
 # Port budgets count from the mean arrival, so a link-port register far from it loses
 # that difference. Such registers move to a tree net that arrives near the mean.
 set link_inputs  [get_ports -quiet -filter "direction == input"  {tgt_* plt_* ifft_* reg_*}]
-set link_outputs [get_ports -quiet -filter "direction == output" {tgt_* plt_* ifft_* reg_*}]
+# scan_out counts too: its chain's last flop is a port register in the functional mode.
+set link_outputs [get_ports -quiet -filter "direction == output" {tgt_* plt_* ifft_* reg_* scan_out*}]
 set port_registers {}
 if {[llength $link_inputs]} {
     foreach path_end [find_timing_paths -from $link_inputs -group_path_count 100000 -endpoint_path_count 1] {
@@ -341,6 +344,9 @@ proc typical_slew {pin} {
                                [$vertex slew_scenes_string fall $scene max 0 2]]
 }
 
+# Leaf nets are routed on the signal layers, so their slew is estimated with M3's resistance, not M5's.
+set_wire_rc -clock -layer M3
+estimate_parasitics -placement
 set slews {}
 foreach pin [all_registers -clock_pins] {
     lappend slews [list [typical_slew $pin] [get_full_name $pin]]
@@ -351,7 +357,9 @@ set over 0
 foreach item $slews {
     if {[lindex $item 0] > 60.0} { incr over }
 }
-puts "clock pins over 60  [format %7d $over]"
+puts "clock pins over 60  [format %7d $over] (clock wires estimated on M3)"
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # Registers on the link ports against the mean arrival of their clock
 foreach port [dict keys $means] {

@@ -9,7 +9,7 @@ define_corners ss ff
 foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner ss $file }
 foreach file $::env(FAST_LIB_FILES) { read_liberty -corner ff $file }
 
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

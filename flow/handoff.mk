@@ -9,7 +9,7 @@ HANDOFF_ENV      = cd $(PROJECT_ROOT) && env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$
 
 .PHONY: handoff
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/albion_ota_$(corner).lib) \
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/albion_ota_$(corner).lib) $(HANDOFF_DIR)/albion_ota.lef \
          $(HANDOFF_DIR)/albion_ota.gds $(HANDOFF_DIR)/albion_ota.v $(HANDOFF_DIR)/albion_ota.spef \
          $(HANDOFF_DIR)/albion_ota_func.sdc $(HANDOFF_DIR)/albion_ota_shift.sdc
 

@@ -18,7 +18,7 @@ OPENROAD_EXE ?= openroad
 KLAYOUT_EXE  ?= klayout
 PYTHON_EXE   ?= python3
 
-.PHONY: stitch cts route final gds
+.PHONY: stitch cts route eco final gds
 
 # ------------------------------------------------------------------
 # Libraries by corner
@@ -56,30 +56,54 @@ $(POST_REPORTS) $(POST_LOGS):
 stitch: $(FLOW_BUILD)/3_scan.odb
 cts:    $(FLOW_BUILD)/4_cts.odb
 route:  $(FLOW_BUILD)/5_route.odb
+eco:    $(FLOW_BUILD)/5_eco.odb
 final:  $(FLOW_BUILD)/6_final.odb
 gds:    $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/3_scan.odb: $(PLACED_ODB) flow/scan_stitch.tcl | $(POST_LOGS)
+# As in flow.mk, a stage depends on a digest of its scripts and constraints, so that it is redone when their
+# content changes and not when only their dates do.
+$(FLOW_BUILD)/digest/stitch.sha: FORCE
+	$(call flow_digest,flow/scan_stitch.tcl)
+
+$(FLOW_BUILD)/digest/cts.sha: FORCE
+	$(call flow_digest,flow/cts.tcl $(POST_SDC))
+
+$(FLOW_BUILD)/digest/route.sha: FORCE
+	$(call flow_digest,flow/route.tcl $(POST_SDC))
+
+$(FLOW_BUILD)/digest/eco.sha: FORCE
+	$(call flow_digest,flow/eco.tcl $(POST_SDC))
+
+$(FLOW_BUILD)/digest/final.sha: FORCE
+	$(call flow_digest,flow/finish.tcl $(POST_SDC))
+
+$(FLOW_BUILD)/3_scan.odb: $(PLACED_ODB) $(FLOW_BUILD)/digest/stitch.sha | $(POST_LOGS)
 	@echo "openroad flow/scan_stitch.tcl > $(POST_LOGS)/3_scan.log"
 	@$(OPENROAD) -log $(POST_LOGS)/3_scan.log flow/scan_stitch.tcl > /dev/null \
 	    || { tail -20 $(POST_LOGS)/3_scan.log; exit 1; }
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb flow/cts.tcl $(POST_SDC) | $(POST_LOGS) $(POST_REPORTS)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_scan.odb $(FLOW_BUILD)/digest/cts.sha | $(POST_LOGS) $(POST_REPORTS)
 	@echo "openroad flow/cts.tcl > $(POST_LOGS)/4_cts.log"
 	@$(OPENROAD) -log $(POST_LOGS)/4_cts.log flow/cts.tcl > /dev/null \
 	    || { tail -20 $(POST_LOGS)/4_cts.log; exit 1; }
 
-$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl | $(POST_LOGS) $(POST_REPORTS)
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/digest/route.sha | $(POST_LOGS) $(POST_REPORTS)
 	@echo "openroad flow/route.tcl (global) > $(POST_LOGS)/5_grt.log"
 	@ROUTE_STEP=global $(OPENROAD) -log $(POST_LOGS)/5_grt.log flow/route.tcl > /dev/null \
 	    || { tail -20 $(POST_LOGS)/5_grt.log; exit 1; }
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_grt.odb flow/route.tcl | $(POST_LOGS) $(POST_REPORTS)
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_grt.odb $(FLOW_BUILD)/digest/route.sha | $(POST_LOGS) $(POST_REPORTS)
 	@echo "openroad flow/route.tcl (detailed) > $(POST_LOGS)/5_route.log"
 	@ROUTE_STEP=detailed $(OPENROAD) -log $(POST_LOGS)/5_route.log flow/route.tcl > /dev/null \
 	    || { tail -20 $(POST_LOGS)/5_route.log; exit 1; }
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl | $(POST_LOGS) $(POST_REPORTS)
+# The last hold misses are repaired on the routed database; with none, it passes through unchanged.
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/digest/eco.sha | $(POST_LOGS) $(POST_REPORTS)
+	@echo "openroad flow/eco.tcl > $(POST_LOGS)/5_eco.log"
+	@$(OPENROAD) -log $(POST_LOGS)/5_eco.log flow/eco.tcl > /dev/null \
+	    || { tail -20 $(POST_LOGS)/5_eco.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/digest/final.sha | $(POST_LOGS) $(POST_REPORTS)
 	@echo "openroad flow/finish.tcl > $(POST_LOGS)/6_final.log"
 	@$(OPENROAD) -log $(POST_LOGS)/6_final.log flow/finish.tcl > /dev/null \
 	    || { tail -20 $(POST_LOGS)/6_final.log; exit 1; }

@@ -198,8 +198,13 @@ foreach port $ports centre $centres {
     foreach clock [lmap item [lsort -integer -decreasing -index 1 $by_size] { lindex $item 0 }] {
         set branches {}
         foreach flop [dict get $domains $clock] { dict lappend branches [lindex $flop 5] $flop }
+        # The ungated branch comes last, so that a chain ends on a flop that the clock tree can move near the
+        # mean arrival: the last flop drives scan_out, a port in the functional mode too, and in run 06 five
+        # chain ends behind the pilot accumulator's gates stood 73 ps from the mean, over the 58 ps allowed.
+        set gates [lsort [dict keys $branches]]
+        if {"" in $gates} { set gates [concat [lsearch -all -inline -not -exact $gates ""] [list ""]] }
         set run {}
-        foreach gate [lsort [dict keys $branches]] {
+        foreach gate $gates {
             lappend run {*}[serpentine [dict get $branches $gate] $pin_x $pin_y]
         }
         lappend runs $run
