@@ -299,7 +299,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Hold buffers come from the LVT and RVT delay cells.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
-repair_timing -setup -repair_tns 100 -setup_margin 10 -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 15 -verbose
 
 # Vt swaps in setup repair spend the SLVT share, which the specification caps at 32% of
 # the cells. Above 30%, cells with slack to spare go back to a slower Vt.

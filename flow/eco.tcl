@@ -1,16 +1,11 @@
 # ------------------------------------------------------------------
-# eco.tcl - hold repair on the routed database, from extracted parasitics
+# eco.tcl - hold repair on the routed database
 # ------------------------------------------------------------------
-# The tree and global-route repairs work from estimates. This stage extracts the routed layout as the final
-# stage does, and where hold at either corner is short of eco_hold_margin it inserts delay cells, places only
-# them, reroutes the nets that they touch and runs the detailed router again. With nothing to repair, the
-# routed database passes through unchanged.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-# Hold margin at FF and SS against the flow's own extraction, which read within 0.1 ps of the sign-off
-# command's on run 06.
+# The flow's extraction read hold within 0.1 ps of the sign-off command's on run 06.
 set eco_hold_margin 4.0
 
 define_corners ss ff
@@ -66,6 +61,7 @@ puts $file "Hold paths before the ECO (flow extraction, FF)"
 close $file
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $file
 
+# With nothing to repair, the routed database passes through unchanged.
 if {min([dict get $before ss], [dict get $before ff]) >= $eco_hold_margin} {
     puts "eco: hold has $eco_hold_margin ps or more at both corners, nothing to repair"
     write_db $results/5_eco.odb
