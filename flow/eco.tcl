@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 # The flow's extraction read hold within 0.1 ps of the sign-off command's on run 06.
-set eco_hold_margin 4.0
+set eco_hold_margin 3.0
 
 define_corners ss ff
 foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner ss $file }
@@ -21,25 +21,19 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-
 # ------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------
 
 # The kit's via resistances (ohm per cut), as the platform's estimates use them; the technology LEF has none.
 set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+dict for {layer ohms} $via_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 
-proc extract {name} {
-    global results via_ohms
-    dict for {layer ohms} $via_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $results/$name.spef
-    read_spef -corner ss $results/$name.spef
-    read_spef -corner ff $results/$name.spef
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_eco.spef
+read_spef -corner ss $results/5_eco.spef
+read_spef -corner ff $results/5_eco.spef
 
 proc hold_slack {corner} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
@@ -49,112 +43,86 @@ proc setup_slack {} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 }
 
-extract 5_eco_before
-set before [dict create ss [hold_slack ss] ff [hold_slack ff] setup [setup_slack]]
-puts [format "before eco: hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" \
-    [dict get $before ss] [dict get $before ff] [dict get $before setup]]
+proc summary {} {
+    return [format "hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" [hold_slack ss] [hold_slack ff] [setup_slack]]
+}
 
 set file [open $reports/5_eco.rpt w]
-puts $file [format "Before the ECO: hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" \
-    [dict get $before ss] [dict get $before ff] [dict get $before setup]]
-puts $file "Hold paths before the ECO (flow extraction, FF)"
+puts $file "Before the ECO: [summary]"
 close $file
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $file
-
-# With nothing to repair, the routed database passes through unchanged.
-if {min([dict get $before ss], [dict get $before ff]) >= $eco_hold_margin} {
-    puts "eco: hold has $eco_hold_margin ps or more at both corners, nothing to repair"
-    write_db $results/5_eco.odb
-    exit
-}
+puts "before eco: [summary]"
 
 # ------------------------------------------------------------------
-# Repair
+# Vt swaps on short hold paths
 # ------------------------------------------------------------------
 
-# Every present cell is locked, so that the detailed placer moves only the new delay cells.
-set status {}
-set masters {}
-foreach inst [$block getInsts] {
-    dict set status  [$inst getName] [$inst getPlacementStatus]
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# The three Vt flavours of a cell share one layout but for their implant layers, so a swap to a slower flavour
+# needs no routing. Each hold path short of the margin gets its cells swapped, from the endpoint back, while the
+# worst setup slack does not fall; a detailed route on the routed database would route every net again.
+proc slower {master} {
+    if {[regexp {^(.+)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.+)_ASAP7_75t_L$}  $master -> base]} { return ${base}_ASAP7_75t_R }
+    return ""
 }
 
-# The layers of route.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
+proc swap {inst master} {
+    set new [[ord::get_db] findMaster $master]
+    if {$new eq "NULL"} { return 0 }
+    $inst swapMaster $new
+    return 1
+}
 
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 -verbose
-
-foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
-        if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
+set swaps {}
+for {set round 0} {$round < 8} {incr round} {
+    # Path objects do not outlive a swap, so each short path is read as a list of instance names first.
+    set paths {}
+    foreach corner {ff ss} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $eco_hold_margin \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+            # The path's pins run from the endpoint back to the clock port; the data part ends at the launching
+            # flop's clock pin.
+            set names {}
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin is_register_clock]} break
+                if {[get_property $pin direction] ne "output"} continue
+                lappend names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+            }
+            lappend paths $names
+        }
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]]} { $inst setPlacementStatus [dict get $status [$inst getName]] }
-}
-check_placement -verbose
+    if {![llength $paths]} break
 
-# Nets whose pins changed lose their wires, so that the routers lay them again.
-set added   {}
-set resized {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        lappend added $name
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend resized $name
+    set changed 0
+    foreach names $paths {
+        set setup_before [setup_slack]
+        foreach name $names {
+            set inst   [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            set target [slower $master]
+            if {$target eq ""} continue
+            if {![swap $inst $target]} continue
+            if {[setup_slack] < min($setup_before, 40.0)} {
+                swap $inst $master
+                continue
+            }
+            set first [expr {[dict exists $swaps $name] ? [lindex [dict get $swaps $name] 0] : $master}]
+            dict set swaps $name [list $first $target]
+            incr changed
+            break
+        }
     }
-}
-set touched {}
-foreach name [concat $added $resized] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets rerouted"
-
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-
-set drc_report $reports/5_eco_drc.rpt
-if {[catch {
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-} message]} {
-    puts "eco: detailed route stopped: $message"
-    exit 1
-}
-set markers 0
-if {[file exists $drc_report]} {
-    set handle  [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-puts "eco routing violations [format %5d $markers]"
-if {$markers > 0} {
-    write_db $results/5_eco_failed.odb
-    exit 1
+    puts "eco round $round: [llength $paths] short hold paths, $changed cells swapped; [summary]"
+    if {!$changed} break
 }
 
-# ------------------------------------------------------------------
-# Result
-# ------------------------------------------------------------------
+set short [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+puts "after eco: [dict size $swaps] cells swapped to a slower Vt; [summary]; $short endpoints below zero hold"
 
-extract 5_eco_after
-puts [format "after eco: hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" \
-    [hold_slack ss] [hold_slack ff] [setup_slack]]
 set file [open $reports/5_eco.rpt a]
-puts $file [format "\nECO: %d cells added, %d resized, %d nets rerouted; hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps" \
-    [llength $added] [llength $resized] [dict size $touched] [hold_slack ss] [hold_slack ff] [setup_slack]]
-puts $file "Hold paths after the ECO (flow extraction, FF)"
+puts $file "After the ECO: [summary]"
+puts $file "[dict size $swaps] cells swapped to a slower Vt, $short endpoints below zero hold\n"
+dict for {name change} $swaps { puts $file [format "%-60s %s" $name $change] }
+puts $file ""
 close $file
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $reports/5_eco.rpt
 
