@@ -42,6 +42,10 @@ write_db      $results/6_final.odb
 write_def     $results/6_final.def
 write_verilog $results/6_final.v
 
+# The kit's via resistances (ohm per cut), as the platform's estimates use them; the technology LEF has none.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/6_final.spef
 
