@@ -56,10 +56,38 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # The leaves of the pilot accumulator's gated branches span up to 58 um and gave 109 ps of clock-pin slew at TT
-# against the kit's 60 ps, so long clock wires are buffered again at a shorter length. The global router keeps
-# leaf nets on the signal layers: in run 06 a 35 um leaf went over M2 and M3 for 72 um and its 14 pins had
-# 74 ps at TT, so the last wire to the sinks is kept to 20 um.
-repair_clock_nets -max_wire_length 20
+# against the kit's 60 ps, so long clock wires are buffered again at a shorter length. A length of 20 um put
+# chains of small buffers on the trunk and spread the arrivals by 144 ps within the inversion lane (run 07).
+repair_clock_nets -max_wire_length 35
+
+# The global router keeps leaf nets on the signal layers. In run 06 a repeater stood 35 um from its 14 flops,
+# the leaf went over M2 and M3 for 72 um, and the flops saw 74 ps at TT. Each repeater of a leaf is moved to
+# its flops, so the long wire is the one ahead of it.
+set moved_repeaters 0
+foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} { set xs {}; break }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set box [$inst getBBox]
+    set ix [expr {([$box xMin] + [$box xMax]) / 2}]
+    set iy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($cx - $ix) + abs($cy - $iy) < 15 * [$block getDbUnitsPerMicron]} continue
+    $inst setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] $cy
+    incr moved_repeaters
+}
+puts "leaf repeaters moved [format %6d $moved_repeaters]"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -198,15 +198,23 @@ foreach port $ports centre $centres {
     foreach clock [lmap item [lsort -integer -decreasing -index 1 $by_size] { lindex $item 0 }] {
         set branches {}
         foreach flop [dict get $domains $clock] { dict lappend branches [lindex $flop 5] $flop }
-        # The ungated branch comes last, so that a chain ends on a flop that the clock tree can move near the
-        # mean arrival: the last flop drives scan_out, a port in the functional mode too, and in run 06 five
-        # chain ends behind the pilot accumulator's gates stood 73 ps from the mean, over the 58 ps allowed.
-        set gates [lsort [dict keys $branches]]
-        if {"" in $gates} { set gates [concat [lsearch -all -inline -not -exact $gates ""] [list ""]] }
-        set run {}
-        foreach gate $gates {
+        # The ungated branch is split between both ends, so that a chain starts and ends on flops near the mean
+        # arrival. In run 06 five chain ends behind the pilot accumulator's gates stood 73 ps from the mean, over
+        # the 58 ps allowed for port registers (scan_out is a port in the functional mode too), and in run 07
+        # chains that started behind a gate missed hold from scan_in by up to 8 ps.
+        set run  {}
+        set tail {}
+        if {[dict exists $branches ""]} {
+            set free [serpentine [dict get $branches ""] $pin_x $pin_y]
+            set half [expr {[llength $free] / 2}]
+            set run  [lrange $free 0 [expr {$half - 1}]]
+            set tail [lrange $free $half end]
+        }
+        foreach gate [lsort [dict keys $branches]] {
+            if {$gate eq ""} continue
             lappend run {*}[serpentine [dict get $branches $gate] $pin_x $pin_y]
         }
+        lappend run {*}$tail
         lappend runs $run
     }
     set main  [lindex $runs 0]
