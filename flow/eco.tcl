@@ -4,6 +4,33 @@
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+set step    $::env(ECO_STEP)
+
+# ------------------------------------------------------------------
+# Apply the planned swaps
+# ------------------------------------------------------------------
+
+# Extraction drops the detailed router's patches from the database (run 07 lost 23,716 M2 minimum-area patches
+# so), so the swaps are planned on an extracted copy and applied here to the routed database as it was written.
+if {$step eq "apply"} {
+    read_db $results/5_route.odb
+    set block [ord::get_db_block]
+    set handle [open $results/5_eco_swaps.txt]
+    set count 0
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] != 2} continue
+        lassign $line name master
+        set inst [$block findInst $name]
+        set new  [[ord::get_db] findMaster $master]
+        if {$inst eq "NULL" || $new eq "NULL"} { error "eco: can't swap $name to $master" }
+        $inst swapMaster $new
+        incr count
+    }
+    close $handle
+    puts "eco: $count cells swapped"
+    write_db $results/5_eco.odb
+    exit
+}
 
 # The flow's extraction read hold within 0.1 ps of the sign-off command's on run 06.
 set eco_hold_margin 3.0
@@ -126,4 +153,6 @@ puts $file ""
 close $file
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $reports/5_eco.rpt
 
-write_db $results/5_eco.odb
+set handle [open $results/5_eco_swaps.txt w]
+dict for {name change} $swaps { puts $handle [list $name [lindex $change 1]] }
+close $handle

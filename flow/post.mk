@@ -99,9 +99,12 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_grt.odb $(FLOW_BUILD)/digest/route.sh
 
 # The last hold misses are repaired on the routed database; with none, it passes through unchanged.
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/digest/eco.sha | $(POST_LOGS) $(POST_REPORTS)
-	@echo "openroad flow/eco.tcl > $(POST_LOGS)/5_eco.log"
-	@$(OPENROAD) -log $(POST_LOGS)/5_eco.log flow/eco.tcl > /dev/null \
+	@echo "openroad flow/eco.tcl (plan) > $(POST_LOGS)/5_eco.log"
+	@ECO_STEP=plan $(OPENROAD) -log $(POST_LOGS)/5_eco.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $(POST_LOGS)/5_eco.log; exit 1; }
+	@echo "openroad flow/eco.tcl (apply) > $(POST_LOGS)/5_eco_apply.log"
+	@ECO_STEP=apply $(OPENROAD) -log $(POST_LOGS)/5_eco_apply.log flow/eco.tcl > /dev/null \
+	    || { tail -20 $(POST_LOGS)/5_eco_apply.log; exit 1; }
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/digest/final.sha | $(POST_LOGS) $(POST_REPORTS)
 	@echo "openroad flow/finish.tcl > $(POST_LOGS)/6_final.log"
@@ -125,7 +128,9 @@ $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	    --reference-dir $(FLOW_BUILD)
 
 # The macros have no layout, so they stay empty cells.
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt | $(POST_LOGS)
+# The DEF is written with the database, and a rule without a recipe does not make its target newer, so the GDS
+# depends on the database itself; run 07 otherwise kept the GDS of run 06.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt | $(POST_LOGS)
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT_EXE) -zz \
 	    -rd design_name=$(DESIGN_NAME) \
 	    -rd in_def=$(FLOW_BUILD)/6_final.def \
