@@ -12,7 +12,6 @@ last stage does not measure. The DRC column gives the detailed router's violatio
 iteration, where it ran. Runs 01 to 03 ran on scripts that had not landed yet; the commit column gives the RTL
 they ran on, and the scripts landed in 2dd26d9 as run 03 used them.
 
-Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area um2  Cells
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area um2  Cells
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
