@@ -21,6 +21,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 04   2026-12-25  2dd26d9  global route    +9.8      0         +10.0      0         \-      \-        80,569
 05   2026-12-25  f38777d  global route    +9.0      0         +10.0      0         18,199  \-        80,472
 06   2026-12-25  ae6fff6  GDS             +39.9     0         -2.0       0         0       \-        80,501
+07   2026-12-25  96ac0cb  GDS             +30.2     0         -8.1       0         0       \-        81,849
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -31,6 +32,8 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run04.rst``: scan chains, clock trees, global route; detailed route stopped on M7 edge pins.
 - ``run05.rst``: M5 edge pins; detailed route left with 18,199 violations after three iterations.
 - ``run06.rst``: narrow rail stacks and rebuffered clock leaves; routed with no violation and streamed.
+- ``run07.rst``: renamed registers, drawn pins and vias, 20 um clock repeaters; the ECO stage's trials; sign-off
+  checks that found a stale GDS and lost router patches.
 - ``mutants.rst``: coverage and mutants, and the tests that answered the survivors.
 
 Run 03 repeated run 02 on a later RTL (top level and pilot store) with the final stage scripts. Its cell counts and
