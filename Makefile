@@ -12,7 +12,7 @@ NUM_CORES  ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
-        floorplan-check own-checks scan-flush slvt-share utilization handoff clean
+        floorplan-check own-checks scan-flush slvt-share utilization handoff picture clean
 
 all: place
 
@@ -66,6 +66,10 @@ slvt-share: $(FLOW_BUILD)/6_final.odb
 
 utilization: $(FLOW_BUILD)/2_1_floorplan.odb
 	$(PYTHON) checks/utilization.py $(FLOW_BUILD)/2_1_floorplan.odb
+
+# The routed picture in doc/img is generated from the final database
+picture: $(FLOW_BUILD)/6_final.odb
+	openroad -python -no_splash -exit flow/picture.py $(FLOW_BUILD)/6_final.odb doc/img/albion_ota_routed.png
 
 own-checks: xcheck scan-flush slvt-share utilization floorplan-check
 

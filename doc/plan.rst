@@ -1021,3 +1021,20 @@ radix-2 reciprocal, which took 17,240 cells off the unit and 4,284 um^2
 off the core. The placed count of run 03, 77,087 cells, leaves about 22,900
 cells of the specification's limit of 100,000 for the clock tree and hold
 buffers.
+
+----------------------------------------------------------------------
+14  RTL freeze
+----------------------------------------------------------------------
+
+The RTL is frozen as of commit f8fd408. The last changes before the
+freeze kept four registers under their own names through synthesis, so
+that the sign-off command's comparison of the final netlist with the RTL
+matches them (the FSM pass had recoded one, synthesis had folded a
+constant bit of another, and two unpacked arrays had been renamed). They
+change no function, and the testbench, unit benches and four-state check
+pass on them.
+
+After the freeze, an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason. The bench,
+coverage and mutant checks then run again, and the change reaches the
+layout by a new flow run or by the ECO of section 12.
