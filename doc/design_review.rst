@@ -171,6 +171,8 @@ The findings, their severity and their fixes are listed in the table below.
        synchronizer flops out, errors on any other flop without a scan
        version, and the floorplan check counts 16 chains from
        ``scan_in`` to ``scan_out`` with every scan input connected.
+       Run 08: 10,147 flops in 16 chains of 634 or 635 with 2 lockup
+       latches, flushed on the final netlist by the scan flush check.
    * - R11
      - With probes separated by cyclic offsets 0, 2, 8 and 10 across a
        sub-band, a chamber delay of 4 samples leaks about -32 dB between
@@ -195,6 +197,9 @@ The findings, their severity and their fixes are listed in the table below.
        register tree after it is built and clock 48 to 114 ps ahead of
        the flops at SS, and hold repair added no cell at any macro
        input (2,057 delay cells in all, 1,503 of them on scan inputs).
+       Run 08: macros clocked 57 to 82 ps ahead at SS, 1,587 delay
+       cells after the tree, and hold met at every corner by the
+       sign-off command after two Vt swaps of the ECO stage.
    * - R13
      - The read address runs about 260 um from the input register to the
        address pins at the top of the channels, and the inversion write
@@ -206,8 +211,8 @@ The findings, their severity and their fixes are listed in the table below.
        apply input register to a macro enable, has +535.7 ps, and no
        path fails at SS with ideal clocks. Floorplan
        check: both nets' M9 straps cross every channel, and both nets
-       pass ``check_power_grid``. Not yet run: IR drop, which needs the
-       IR-drop run.
+       pass ``check_power_grid``. Sign-off ir check on runs 06, 07 and
+       08: static drop within 2.5 % on both rails (runs/signoff_run08.rst).
    * - S1
      - Calibration 1 completes and bank 1 is swapped in. Bank 0, now the
        shadow, still has its valid bit set, so a swap is pending again and
@@ -255,7 +260,10 @@ The findings, their severity and their fixes are listed in the table below.
 2  Verification results
 ----------------------------------------------------------------------
 
-The results of the checks named above are listed below.
+The results of the checks named above are listed below. The bench,
+coverage and mutant figures come from the sign-off command on the frozen
+RTL (commit f8fd408), and the layout figures from the whole sign-off run
+on flow run 08 (runs/signoff_run08.rst).
 
 =====================================  ======================================
 Check                                  Result
@@ -263,17 +271,15 @@ Check                                  Result
 Sign-off bench check, 12 bench runs    All pass
 Workload figures                       latency_cycles 14, refresh_cycles
                                        76,565, stall_cycles 0
-Mutants caught, general                29 of 30
-Mutants caught, control                16 of 20
+Mutants caught, general                30 of 30
+Mutants caught, control                18 of 20
 Line coverage                          99.3 %
 Branch coverage                        97.1 %
-Floorplan check, run 03                Pass, chains not judged
-Placed setup at SS, run 03             WNS +95.6 ps, TNS 0, ideal clocks
-Early sign-off, run 03                 Fails the sdc check for want of port
-                                       entries, added since and not rerun
+Floorplan check, run 08                Pass, 16 chains
+Setup and hold, run 08                 Met at SS, TT and FF in both modes
+Routing, LVS, IR drop, run 08          Pass
 =====================================  ======================================
 
-One general and four control mutants survive, and they count as misses
-until tests catch them. No recorded run has built the clock tree or
-routed the block, so hold, IR drop and DRC have not been measured.
-
+The two surviving control mutants are argued in runs/mutants.rst and count
+as misses. R1's placement rule is not held by any check, since the flow sets
+no regions and the apply cells spread east above the pilot row.

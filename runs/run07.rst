@@ -23,7 +23,7 @@ Setup WNS at SS, global route            +7.6 ps               +13.1 ps
 Hold at SS / FF, global route            +23.1 / +10.2 ps      +13.7 / +10.3 ps
 Overflow at global route                 0                     0
 Detailed route, iteration 0              22,239 violations     23,627 violations
-Detailed route, last iteration           0 (iteration 6)       0 (iteration 16), 81 minutes
+Detailed route, last iteration           0 (iteration 6)       0 (iteration 17), 81 minutes
 Signal wire length                       490,783 um            491,307 um
 Setup WNS at SS, final                   +39.9 ps              +30.2 ps
 Hold at SS / FF, final                   +12.9 / -2.0 ps       -8.1 / -1.2 ps
