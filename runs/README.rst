@@ -22,6 +22,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 05   2026-12-25  f38777d  global route    +9.0      0         +10.0      0         18,199  \-        80,472
 06   2026-12-25  ae6fff6  GDS             +39.9     0         -2.0       0         0       \-        80,501
 07   2026-12-25  96ac0cb  GDS             +30.2     0         -8.1       0         0       \-        81,849
+08   2026-12-25  272db6e  GDS             +26.7     0         +4.4       0         0       \-        80,048
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -34,6 +35,8 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run06.rst``: narrow rail stacks and rebuffered clock leaves; routed with no violation and streamed.
 - ``run07.rst``: renamed registers, drawn pins and vias, 20 um clock repeaters; the ECO stage's trials; sign-off
   checks that found a stale GDS and lost router patches.
+- ``run08.rst``: scan ends on ungated flops, leaf repeaters on their flops, two-step ECO; routed and streamed.
+- ``signoff_run06.rst`` and ``signoff_run08.rst``: the whole sign-off runs on runs 06 and 08.
 - ``mutants.rst``: coverage and mutants, and the tests that answered the survivors.
 
 Run 03 repeated run 02 on a later RTL (top level and pilot store) with the final stage scripts. Its cell counts and
