@@ -37,6 +37,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
   checks that found a stale GDS and lost router patches.
 - ``run08.rst``: scan ends on ungated flops, leaf repeaters on their flops, two-step ECO; routed and streamed.
 - ``signoff_run06.rst`` and ``signoff_run08.rst``: the whole sign-off runs on runs 06 and 08.
+- ``worst_paths_run08.rst``: the worst setup path at SS and the worst hold path at FF of run 08.
 - ``mutants.rst``: coverage and mutants, and the tests that answered the survivors.
 
 Run 03 repeated run 02 on a later RTL (top level and pilot store) with the final stage scripts. Its cell counts and
