@@ -74,7 +74,19 @@ and 75,554 markers in 21 rules that the kit's stock blocks also break were not j
 fakeram macros are estimates, since their timing views are typical only. rtl rests 7 of 32,342 compare points
 on random cycles.
 
-2 Own checks
+2 Second whole run
+-----------------
+
+With the four stale rows removed (commit 785a7ba), ``make signoff`` ran the own checks and the whole sign-off run
+again on the same database, with ``--record``, in 33 minutes. Every figure equalled the first run's. Its verdict
+line was::
+
+    SIGNOFF PASS albion_ota: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check was not applicable because this run wrote runs/signoff.csv. The next whole run without
+``--record`` compares its figures with that file.
+
+3 Own checks
 ------------
 
 The project's own checks ran on the same database and passed (runs/own_checks.txt): the four-state check, the
