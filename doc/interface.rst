@@ -510,3 +510,31 @@ below.
        sample gives a zero probe sample.
    * - Both resets together
      - The main reset outcomes apply, and the register port starts idle.
+
+----------------------------------------------------------------------
+9  Views for integration
+----------------------------------------------------------------------
+
+``make handoff`` writes the views of the signed-off block to
+``build/handoff``. They are listed in the table below.
+
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``albion_ota.gds``          Layout, cells as instances, the 13 macros as
+                            empty cells of the kit's fakeram_256x128
+``albion_ota.lef``          Abstract with pins on M4 to M6 and supplies on M9
+``albion_ota_SS.lib``       Timing model at the slow corner
+``albion_ota_TT.lib``       Timing model at the typical corner
+``albion_ota_FF.lib``       Timing model at the fast corner
+``albion_ota.v``            Final netlist with scan
+``albion_ota.spef``         Parasitics of the routed block
+``albion_ota_func.sdc``     Constraints of the functional mode
+``albion_ota_shift.sdc``    Constraints of the scan shift mode
+==========================  ==================================================
+
+Each timing model is written in a session of its own, with only that
+corner's libraries loaded, because with several corners loaded the fast
+model takes the slow clock-to-output delay. The constraints are read
+without their driving cell on the inputs, so that the driver of the
+integrating level is not counted twice.
