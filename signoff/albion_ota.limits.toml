@@ -105,3 +105,8 @@ max    = 131072
 [[goal]]
 figure = "bench_stall_cycles"
 max    = 0
+
+# Outline at 53% starting utilization, bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max    = 59900
