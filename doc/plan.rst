@@ -667,14 +667,21 @@ of the synthesized netlist and the macros counted over it,
 
    1.35 H^2 = (A_cells + 13 x 16.72 x 84) / 0.53 = (A_cells + 18,258) / 0.53
 
-The floorplan script measures A_cells on the netlist, 9,332 um^2 in runs
-02 and 03, so the core needs 52,056 um^2 and H = 196.37 um. It then puts
-the lower edge of the coefficient row (H - 84) on the 0.048 um M4 track
-grid, W and the notch's x on the 0.054 um site grid, and the notch's y on
-the 0.27 um row grid. The result is a core of W = 294.57 um by
-H = 196.37 um, with a notch of 73.66 um by 78.65 um, 0.9 W H = 52,060 um^2
-and 53.00 % starting utilization. The die is the core grown by 2.16 um on
-every side, so that the stacked vias of the edge rails stay inside it.
+A_cells was 9,285.3 um^2 on the frozen netlist (run 08), so the core
+needs 51,983 um^2 and H = 196.22 um. The lower edge of the coefficient row
+(H - 84) is put on the 0.048 um M4 track grid, W and the notch's x on the
+0.054 um site grid, and the notch's y on the 0.27 um row grid. The result
+is a core of W = 294.354 um by H = 196.224 um, with a notch of 73.602 um by
+78.504 um, 0.9 W H = 51,983 um^2 and 52.99 % starting utilization. The die
+is the core grown by 2.16 um on every side, so that the stacked vias of the
+edge rails stay inside it. Its bounding box is 298.674 um by 200.544 um,
+59,897 um^2, within the specification's outline goal of 59,900 um^2.
+
+From RTL freeze on, the floorplan script sets W, H and the notch as these
+constants and no longer derives them from the netlist. A later change of
+cell area, such as a resynthesis, then shows as a change of the starting
+utilization that the script prints and the utilization check measures,
+not as a new die.
 
 The corners of the L are listed below. Coordinates in this section are
 measured from the south-west corner of the die, as the flow reports them.
@@ -683,11 +690,11 @@ measured from the south-west corner of the die, as the flow reports them.
 Corner   Core x, y (um)      Die x, y (um)
 =======  ==================  ==================
 1        2.16, 2.16          0, 0
-2        296.73, 2.16        298.89, 0
-3        296.73, 119.88      298.89, 122.04
-4        223.07, 119.88      225.23, 122.04
-5        223.07, 198.53      225.23, 200.69
-6        2.16, 198.53        0, 200.69
+2        296.514, 2.16       298.674, 0
+3        296.514, 119.88     298.674, 122.04
+4        222.912, 119.88     225.072, 122.04
+5        222.912, 198.384    225.072, 200.544
+6        2.16, 198.384       0, 200.544
 =======  ==================  ==================
 
 9.2  Macro rows
@@ -703,32 +710,32 @@ are listed below.
 ==============================  ======  ================  ================
 Macro                           Orient  x (um)            y (um)
 ==============================  ======  ================  ================
-``u_bank0_row0``                MY      2.16 - 18.88      114.53 - 198.53
-Channel 0                       -       18.88 - 34.00     114.53 - 198.53
-``u_bank1_row0``                R0      34.00 - 50.72     114.53 - 198.53
-``u_bank0_row1``                MY      50.72 - 67.44     114.53 - 198.53
-Channel 1                       -       67.44 - 82.56     114.53 - 198.53
-``u_bank1_row1``                R0      82.56 - 99.28     114.53 - 198.53
-``u_bank0_row2``                MY      99.28 - 116.00    114.53 - 198.53
-Channel 2                       -       116.00 - 131.12   114.53 - 198.53
-``u_bank1_row2``                R0      131.12 - 147.84   114.53 - 198.53
-``u_bank0_row3``                MY      147.84 - 164.56   114.53 - 198.53
-Channel 3                       -       164.56 - 179.68   114.53 - 198.53
-``u_bank1_row3``                R0      179.68 - 196.40   114.53 - 198.53
-Pilot channel A                 -       167.77 - 182.89   2.16 - 86.16
-``u_pilot4``                    R0      182.89 - 199.61   2.16 - 86.16
-``u_pilot0``                    MY      199.61 - 216.33   2.16 - 86.16
-Pilot channel B                 -       216.33 - 231.45   2.16 - 86.16
-``u_pilot1``                    R0      231.45 - 248.17   2.16 - 86.16
-``u_pilot2``                    MY      248.17 - 264.89   2.16 - 86.16
-Pilot channel C                 -       264.89 - 280.01   2.16 - 86.16
-``u_pilot3``                    R0      280.01 - 296.73   2.16 - 86.16
+``u_bank0_row0``                MY      2.16 - 18.88      114.38 - 198.38
+Channel 0                       -       18.88 - 34.00     114.38 - 198.38
+``u_bank1_row0``                R0      34.00 - 50.72     114.38 - 198.38
+``u_bank0_row1``                MY      50.72 - 67.44     114.38 - 198.38
+Channel 1                       -       67.44 - 82.56     114.38 - 198.38
+``u_bank1_row1``                R0      82.56 - 99.28     114.38 - 198.38
+``u_bank0_row2``                MY      99.28 - 116.00    114.38 - 198.38
+Channel 2                       -       116.00 - 131.12   114.38 - 198.38
+``u_bank1_row2``                R0      131.12 - 147.84   114.38 - 198.38
+``u_bank0_row3``                MY      147.84 - 164.56   114.38 - 198.38
+Channel 3                       -       164.56 - 179.68   114.38 - 198.38
+``u_bank1_row3``                R0      179.68 - 196.40   114.38 - 198.38
+Pilot channel A                 -       167.55 - 182.67   2.16 - 86.16
+``u_pilot4``                    R0      182.67 - 199.39   2.16 - 86.16
+``u_pilot0``                    MY      199.39 - 216.11   2.16 - 86.16
+Pilot channel B                 -       216.11 - 231.23   2.16 - 86.16
+``u_pilot1``                    R0      231.23 - 247.95   2.16 - 86.16
+``u_pilot2``                    MY      247.95 - 264.67   2.16 - 86.16
+Pilot channel C                 -       264.67 - 279.79   2.16 - 86.16
+``u_pilot3``                    R0      279.79 - 296.51   2.16 - 86.16
 ==============================  ======  ================  ================
 
 The coefficient row is flush with the north and west edges of the core and
-ends at x = 196.40 um, west of the notch at 223.07 um. The pilot row is
-flush with the south and east edges. The rows share x between 167.77 um
-and 196.40 um, where H - 2 x 84 = 28.37 um remain between them. That gap
+ends at x = 196.40 um, west of the notch at 222.91 um. The pilot row is
+flush with the south and east edges. The rows share x between 167.55 um
+and 196.40 um, where H - 2 x 84 = 28.22 um remain between them. That gap
 may hold routing and the mouths of the channels, nothing else.
 
 9.3  Unit regions
@@ -778,16 +785,17 @@ the edge rail run up under them. The pin groups are listed below.
 =====================================  ====  =========================================
 Group                                  Pins  Place
 =====================================  ====  =========================================
-``tgt_*``                              35    Notch inner edge (x = 225.23),
+``tgt_*``                              35    Notch inner edge (x = 225.07),
                                              y = 124.0 to 156.7
-``ifft_*``                             35    West edge, y = 74.5 to 107.2
-``plt_*``                              35    South edge, x = 168.3 to 197.5, from the
+``ifft_*``                             35    West edge, y = 74.4 to 107.0
+``plt_*``                              35    South edge, x = 168.2 to 197.3, from the
                                              mouth of pilot channel A
 ``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, x = 21.3 to 33.6, mouth of
                                              channel 0
-``clk_main``, ``rst_main_n``,          35    South edge, x = 42.0 to 107.2, the clock
-``scan_*``                                   and reset between the scan inputs and
-                                             outputs
+``rst_main_n``, ``scan_*``             34    South edge, x = 41.9 to 107.1, the reset
+                                             between the scan inputs and outputs
+``clk_main``                           1     South edge, x = 152.2, below the centre
+                                             of the core (section 10)
 =====================================  ====  =========================================
 
 9.5  Power grid

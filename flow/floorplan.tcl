@@ -12,8 +12,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ==================================================================
 # Outline
 # ==================================================================
-# The core is sized from the synthesized cell area and the macros at 53% starting utilization, with H on the
-# row grid and W on the site grid.
+# The outline is fixed from RTL freeze on. W, H and the notch were sized at 53% starting utilization on the frozen
+# netlist (9,285.3 um2 of cells and 18,258.2 um2 of macros in run 08), with H - 84 on the M4 track grid, W and
+# the notch's x on the site grid and the notch's y on the row grid. A later change of cell area shows in the
+# utilization printed below, not in a new die.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,19 +28,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.53
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
-# The coefficient row sits flush with the north edge on the M4 track grid (0.048 um), which sets H to that grid.
-# The die is the core grown by 2.16 um, so that the edge rails keep their stacked vias inside the die.
+# The coefficient row sits flush with the north edge. The die is the core grown by 2.16 um, so that the edge
+# rails keep their stacked vias inside the die.
 set macro_width  16.72
 set macro_height 84.0
 set margin       2.16
 
-set height  [expr {round((sqrt($core_area / 1.35) - $macro_height) / 0.048) * 0.048 + $macro_height}]
-set width   [expr {round(1.5 * $height / 0.054) * 0.054}]
-set notch_x [expr {round(0.75 * $width / 0.054) * 0.054}]
-set notch_y [expr {round(0.6 * $height / 0.27) * 0.27}]
+set width   294.354
+set height  196.224
+set notch_x 220.752
+set notch_y 117.72
 
 proc l_outline {left bottom right notch_right notch_top top} {
     return [list $left $bottom  $right $bottom  $right $notch_top  $notch_right $notch_top \
@@ -172,9 +171,13 @@ place_pins $reg_pins north [expr {$margin + $macro_width + 0.3}] 0.096 {M5 M5}
 set plt_pins [concat plt_valid plt_ready plt_first [bus plt_data 32]]
 place_pins $plt_pins south [expr {$pilot_row_start + 0.6}] 0.384 {M5 M5}
 
-# main clock and reset between the scan inputs and outputs on the south edge of the west leg
-set test_pins [concat scan_en [bus scan_in 16] clk_main rst_main_n [bus scan_out 16]]
+# main reset between the scan inputs and outputs on the south edge of the west leg
+set test_pins [concat scan_en [bus scan_in 16] rst_main_n [bus scan_out 16]]
 place_pins $test_pins south [expr {0.25 * $pilot_row_start}] 0.96 {M5 M5}
+
+# The clock tree's root stands at the centre of its sinks' bounding box, which is the core's centre (143, 96 um
+# in run 08). The main clock enters on the south edge below it, so the trunk is half the core's height long.
+place_pins clk_main south [expr {$margin + $width / 2}] 0.96 {M5 M5}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
