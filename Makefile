@@ -12,7 +12,8 @@ NUM_CORES  ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
-        floorplan-check own-checks scan-flush slvt-share utilization handoff picture clean
+        floorplan-check own-checks scan-flush slvt-share utilization handoff picture clean \
+        record test-function test-flow
 
 all: place
 
@@ -77,20 +78,34 @@ own-checks: xcheck scan-flush slvt-share utilization floorplan-check
 # Whole sign-off from a clean checkout to GDS
 # ------------------------------------------------------------------
 
-# The own checks' verdict lines go to runs/own_checks.txt and the command's figures to runs/signoff.csv. The
-# target fails if the command's verdict is SIGNOFF FAIL or any own check fails or can't run.
+# The own checks' verdict lines go to runs/own_checks.txt. The command compares its figures with the committed
+# runs/signoff.csv, and the target fails if its verdict is SIGNOFF FAIL or any own check fails or can't run.
 signoff: gds
 	@mkdir -p runs
 	set -o pipefail; $(MAKE) -k own-checks 2>&1 | tee $(BUILD)/own_checks.log; echo $$? > $(BUILD)/own_checks.rc
 	grep -E '(PASS|FAIL)' $(BUILD)/own_checks.log > runs/own_checks.txt || true
-	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff.log
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log
 	test "$$(cat $(BUILD)/own_checks.rc)" = 0
+
+# After a change that moves the figures, a whole run with --record renews runs/signoff.csv, which is then committed.
+record: gds
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff_record.log
 
 # ------------------------------------------------------------------
 # Test command of the README and CI
 # ------------------------------------------------------------------
 
-test: model-test xcheck signoff-function place signoff-early floorplan-check
+# The function checks and the flow through placement share nothing, so they run side by side on six cores and
+# eight.
+test:
+	$(MAKE) -j 2 test-function test-flow
+
+test-function:
+	$(MAKE) model-test xcheck
+	$(MAKE) signoff-function NUM_CORES=6
+
+test-flow:
+	$(MAKE) place signoff-early floorplan-check
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/tb
