@@ -167,18 +167,21 @@ proc hang {pin probes target taps reach} {
     return $best
 }
 
-# Mean arrival of the flops on each clock, at the slow corner
-set sums   {}
-set counts {}
-foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set port [clock_port [$iterm getNet]]
-    if {![dict exists $sums $port]} { dict set sums $port 0.0 }
-    dict incr counts $port
-    dict set sums $port [expr {[dict get $sums $port] + [late_arrival [get_full_name $pin]]}]
+# Mean arrival of the flops on each clock at the slow corner, of all of them or of the ungated ones
+proc flop_means {{gated 1}} {
+    set sums   {}
+    set counts {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set port [clock_port [$iterm getNet] $gated]
+        if {$port eq ""} continue
+        if {![dict exists $sums $port]} { dict set sums $port 0.0 }
+        dict incr counts $port
+        dict set sums $port [expr {[dict get $sums $port] + [late_arrival [get_full_name $pin]]}]
+    }
+    return [dict map {port sum} $sums { expr {$sum / [dict get $counts $port]} }]
 }
-set means [dict map {port sum} $sums { expr {$sum / [dict get $counts $port]} }]
 
 # Tree nets by clock, with their driver's arrival and the places of their pins
 proc pin_points {net} {
@@ -191,6 +194,221 @@ proc pin_points {net} {
     return $points
 }
 
+set taps {}
+foreach clock [all_clocks] {
+    set bterm [$block findBTerm [get_full_name [get_property $clock sources]]]
+    dict lappend taps [$bterm getName] [list [$bterm getNet] 0.0 [pin_points [$bterm getNet]]]
+}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set port [clock_port $net 0]
+    if {$port eq ""} continue
+    dict lappend taps $port [list $net [late_arrival "[$inst getName]/Y"] [pin_points $net]]
+}
+
+# ------------------------------------------------------------------
+# Clock gates level with the ungated flops
+# ------------------------------------------------------------------
+
+# The tree builder gives the clock gates a shallow tree of their own, so in run 08 the flops behind them were
+# clocked up to 81 ps before the ungated ones, and a path from the inversion control into its register file paid
+# that skew. Each early gate gets a chain of delay buffers at its clock pin, as many stages as bring the mean
+# arrival of its flops within gate_tolerance of the ungated flops' mean. A late gate first moves one tree level
+# up. The chains are measured and trimmed over three rounds.
+set gate_tolerance 11.0
+set stage_guess    22.0
+set delay_buffer   BUFx2_ASAP7_75t_R
+
+proc gated_flops {net} {
+    set pins {}
+    if {$net eq "NULL"} { return $pins }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
+            lappend pins {*}[gated_flops [$output getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins "[$inst getName]/CLK"
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    return [expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / double([llength $pins])}]
+}
+
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set input [[$iterm getInst] findITerm A]
+        if {$input eq "NULL"} { return "" }
+        return [$input getNet]
+    }
+    return ""
+}
+
+# Rebuilds the chain of a gate with the given number of stages, from its source net to its clock pin
+proc set_chain {index stages} {
+    global gates delay_buffer
+    set block [ord::get_db_block]
+    set gate [lindex $gates $index]
+    set inst [dict get $gate inst]
+    set pin  [$inst findITerm CLK]
+    foreach buffer [dict get $gate chain] {
+        set net [[$buffer findITerm Y] getNet]
+        foreach iterm [$buffer getITerms] { $iterm disconnect }
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        odb::dbInst_destroy $buffer
+    }
+    $pin disconnect
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    set net [dict get $gate source]
+    set chain {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name "clkdelay_${index}_$stage"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "net_$name"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        lappend chain $buffer
+    }
+    $pin connect $net
+    dict set gate chain $chain
+    dict set gate stages $stages
+    lset gates $index $gate
+}
+
+proc measure_gates {} {
+    global gates
+    set ungated [flop_means 0]
+    set worst 0.0
+    foreach index [lsearch -all $gates *] {
+        set gate [lindex $gates $index]
+        set error [expr {[mean_arrival [dict get $gate flops]] - [dict get $ungated [dict get $gate port]]}]
+        dict set gate error $error
+        lset gates $index $gate
+        set worst [expr {max($worst, abs($error))}]
+    }
+    return $worst
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set source [[$inst findITerm CLK] getNet]
+    if {$source eq "NULL"} continue
+    set port [clock_port $source]
+    set flops [gated_flops [[$inst findITerm GCLK] getNet]]
+    if {$port eq "" || ![llength $flops]} continue
+    lappend gates [dict create inst $inst port $port flops $flops source $source chain {} stages 0 error 0.0]
+}
+puts "clock gates         [format %7d [llength $gates]]"
+puts [format "clock gates start    worst %5.1f ps from the ungated mean" [measure_gates]]
+
+# Late gates one level up
+set raised 0
+foreach index [lsearch -all $gates *] {
+    set gate [lindex $gates $index]
+    if {[dict get $gate error] <= $gate_tolerance} continue
+    set parent [driver_input [dict get $gate source]]
+    if {$parent eq "" || $parent eq "NULL"} continue
+    dict set gate source $parent
+    lset gates $index $gate
+    set_chain $index 0
+    incr raised
+}
+if {$raised} {
+    estimate_parasitics -placement
+    puts [format "clock gates raised %3d, worst %5.1f ps from the ungated mean" $raised [measure_gates]]
+}
+
+proc keep_best {} {
+    global gates
+    foreach index [lsearch -all $gates *] {
+        set gate [lindex $gates $index]
+        if {![dict exists $gate best] || abs([dict get $gate error]) < abs([lindex [dict get $gate best] 1])} {
+            dict set gate best [list [dict get $gate stages] [dict get $gate error]]
+        }
+        lset gates $index $gate
+    }
+}
+keep_best
+
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach index [lsearch -all $gates *] {
+        set gate [lindex $gates $index]
+        set error  [dict get $gate error]
+        set stages [dict get $gate stages]
+        if {abs($error) <= $gate_tolerance} continue
+        set wanted [expr {max(0, $stages + int(round(-$error / $stage_guess)))}]
+        if {$wanted == $stages} continue
+        set_chain $index $wanted
+        incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    puts [format "clock gates round %d  %3d chains changed, worst %5.1f ps from the ungated mean" \
+        $round $changed [measure_gates]]
+    keep_best
+}
+
+# Each gate keeps the chain that came closest
+set changed 0
+foreach index [lsearch -all $gates *] {
+    set best [lindex [dict get [lindex $gates $index] best] 0]
+    if {$best == [dict get [lindex $gates $index] stages]} continue
+    set_chain $index $best
+    incr changed
+}
+estimate_parasitics -placement
+puts [format "clock gates final   %3d chains changed, worst %5.1f ps from the ungated mean" $changed [measure_gates]]
+foreach gate $gates {
+    puts [format "clock gate %-50s %3d flops %2d stages %6.1f ps" [[dict get $gate inst] getName] \
+        [llength [dict get $gate flops]] [dict get $gate stages] [dict get $gate error]]
+}
+
+set stages 0
+foreach gate $gates { incr stages [dict get $gate stages] }
+puts "clock gate delays   [format %7d $stages] buffers"
+
+# The tree left without loads goes
+set removed 0
+for {set found 1} {$found} {} {
+    set found 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        foreach iterm [$inst getITerms] { $iterm disconnect }
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+        incr removed
+        set found 1
+    }
+}
+puts "idle clock buffers  [format %7d $removed] removed"
+estimate_parasitics -placement
+
+set means [flop_means]
+set ungated_means [flop_means 0]
+dict for {port mean} $means {
+    puts [format "flops on %-8s mean %6.1f ps, ungated %6.1f ps" $port $mean [dict get $ungated_means $port]]
+}
+
+# Taps again, without the removed buffers
 set taps {}
 foreach clock [all_clocks] {
     set bterm [$block findBTerm [get_full_name [get_property $clock sources]]]
@@ -233,10 +451,56 @@ foreach inst $macros {
     dict with channels $home { lappend members $inst }
 }
 
+# A macro buffer switches the macros' clock pins every cycle and is the hottest cell on its rails. In run 08 two
+# stood at the ends of channel rows, 8.6 um along the M2 rail from the nearest VSS stack, and gave 1.47% of static
+# drop on VSS against 0.73% on VDD. Each buffer is put midway between a VDD and a VSS strap of M9 whose stacks
+# both stand in its channel, so either rail reaches a stack within 2.5 um.
+proc strap_centres {name} {
+    global strap_half
+    set centres {}
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend centres [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set strap_half [microns [expr {([$box xMax] - [$box xMin]) / 2}]]
+            }
+        }
+    }
+    return [lsort -real -unique $centres]
+}
+
+proc in_channel {x y half macros} {
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {$y < [microns [$box yMin]] || $y > [microns [$box yMax]]} continue
+        if {$x + $half > [microns [$box xMin]] && $x - $half < [microns [$box xMax]]} { return 0 }
+    }
+    return 1
+}
+
+set vdd_straps [strap_centres VDD]
+set vss_straps [strap_centres VSS]
+
+proc between_straps {cx cy macros} {
+    global vdd_straps vss_straps strap_half
+    set best $cx
+    foreach a $vdd_straps {
+        foreach b $vss_straps {
+            if {abs($a - $b) > 5.5} continue
+            if {![in_channel $a $cy [expr {$strap_half + 0.5}] $macros]} continue
+            if {![in_channel $b $cy [expr {$strap_half + 0.5}] $macros]} continue
+            set x [expr {($a + $b) / 2.0}]
+            if {$best == $cx || abs($x - $cx) < abs($best - $cx)} { set best $x }
+        }
+    }
+    return $best
+}
+
 set scale [$block getDbUnitsPerMicron]
 dict for {number channel} $channels {
     dict with channel {}
     lassign $centre cx cy
+    set cx [between_straps $cx $cy $macros]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clkbuf_macro_$number"]
     $buffer setLocation [expr {int($cx * $scale)}] [expr {int($cy * $scale)}]
     $buffer setPlacementStatus PLACED
@@ -327,7 +591,8 @@ repair_design -slew_margin 10 -cap_margin 10
 # Hold buffers come from the LVT and RVT delay cells.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
-repair_timing -setup -repair_tns 100 -setup_margin 15 -verbose
+# The frozen design keeps 40 ps of setup at SS for the kit update, so repair aims there.
+repair_timing -setup -repair_tns 100 -setup_margin 40 -verbose
 
 # Vt swaps in setup repair spend the SLVT share, which the specification caps at 32% of
 # the cells. Above 30%, cells with slack to spare go back to a slower Vt.

@@ -116,8 +116,9 @@ set m9_width  1.6
 set m9_pitch  10.0
 set m9_offset 2.0
 
+# pdngen centres each strap on its offset, so a pin keeps 0.5 um from either edge of the strap.
 proc under_strap {x} {
-    set phase [expr {fmod($x - $::margin - $::m9_offset + 0.5, $::m9_pitch / 2)}]
+    set phase [expr {fmod($x - $::margin - $::m9_offset + $::m9_width / 2 + 0.5, $::m9_pitch / 2)}]
     return [expr {$phase < $::m9_width + 1.0}]
 }
 

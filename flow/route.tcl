@@ -98,10 +98,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 
-# Global-route parasitics read setup 32 ps worse than the routed extraction in run 06 (+7.6 against +39.9 ps),
-# and the frozen design must keep 40 ps at SS for the kit update, so repair aims 15 ps above zero here.
+# The frozen design must keep 40 ps at SS for the kit update. Global-route parasitics read setup 32 ps worse
+# than the routed extraction in run 06 (+7.6 against +39.9 ps), so repair aims 30 ps above zero here.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 15 -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 30 -verbose
 
 # Vt swaps in setup repair spend the SLVT share, which the specification caps at 32% of
 # the cells. Above 30%, cells with slack to spare go back to a slower Vt.
