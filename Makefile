@@ -13,7 +13,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
         floorplan-check own-checks scan-flush slvt-share utilization handoff picture clean \
-        record test-function test-flow
+        record test-function test-flow clock-balance path-classes
 
 all: place
 
@@ -46,6 +46,7 @@ signoff-function:
 include flow/flow.mk
 include flow/post.mk
 include flow/handoff.mk
+include checks/reports.mk
 
 signoff-early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
@@ -72,7 +73,8 @@ utilization: $(FLOW_BUILD)/2_1_floorplan.odb
 picture: $(FLOW_BUILD)/6_final.odb
 	openroad -python -no_splash -exit flow/picture.py $(FLOW_BUILD)/6_final.odb doc/img/albion_ota_routed.png
 
-own-checks: xcheck scan-flush slvt-share utilization floorplan-check
+# The clock balance is read from the sign-off command's parasitics, so it runs after the command.
+own-checks: xcheck scan-flush slvt-share utilization floorplan-check clock-balance
 
 # ------------------------------------------------------------------
 # Whole sign-off from a clean checkout to GDS
@@ -82,10 +84,11 @@ own-checks: xcheck scan-flush slvt-share utilization floorplan-check
 # runs/signoff.csv, and the target fails if its verdict is SIGNOFF FAIL or any own check fails or can't run.
 signoff: gds
 	@mkdir -p runs
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log; echo $$? > $(BUILD)/signoff.rc
 	set -o pipefail; $(MAKE) -k own-checks 2>&1 | tee $(BUILD)/own_checks.log; echo $$? > $(BUILD)/own_checks.rc
 	grep -E '(PASS|FAIL)' $(BUILD)/own_checks.log > runs/own_checks.txt || true
-	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log
-	test "$$(cat $(BUILD)/own_checks.rc)" = 0
+	$(MAKE) path-classes
+	test "$$(cat $(BUILD)/signoff.rc)" = 0 && test "$$(cat $(BUILD)/own_checks.rc)" = 0
 
 # After a change that moves the figures, a whole run with --record renews runs/signoff.csv, which is then committed.
 record: gds
