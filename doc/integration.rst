@@ -1,0 +1,580 @@
+======================================================================
+Albion-OTA integration notes
+======================================================================
+
+Albion-OTA is the 4x4 chamber-inversion and apply engine of the MIMO
+emulator. It takes target bins from the fading-channel block, multiplies
+each bin's four-vector by the inverse chamber matrix of its sub-band and
+sends the probe samples to the IFFT. Pilot bins arrive on a third link
+while a calibration runs, and a register port on its own clock controls
+the block. The behaviour at the ports is given in the interface
+specification.
+
+The block is one flat level, ``albion_ota``, on ASAP7 with 13
+fakeram_256x128 macros and 80,048 instances in the routed database of
+run 08. It is delivered as the views listed in the interface specification,
+section 9. The baseband chip places two copies, one per
+carrier, and must give each of them the following:
+
+- a site of the L outline of section 1, whose notch holds the corner of
+  the fading-channel block,
+- VDD and VSS on every M9 supply strap (section 3),
+- ``clk_main`` and ``clk_reg``, balanced to the insertion delay of
+  section 6,
+- the two resets, each held low for the minimum length of section 7,
+- link partners that keep within the port budgets of section 8,
+- tester access to the 16 scan chains in the shift mode (section 9).
+
+Coordinates are given in um from the south-west corner of the die of a
+copy in orientation R0, as the flow reports them. Measured figures name
+the run that made them, and run 08 is the run from which the hand-off
+views were written.
+
+----------------------------------------------------------------------
+1  Outline
+----------------------------------------------------------------------
+
+The outline is an L. The die's bounding box is 298.674 um by 200.544 um,
+and its north-east corner, the notch, belongs to the fading-channel block.
+The core is the die shrunk by 2.16 um on every side, and the ring between
+them holds the edge rails and their via stacks. The corners of the L are
+listed below, as set in the block specification, section 9.1.
+
+=======  ==================  ==================
+Corner   Core x, y (um)      Die x, y (um)
+=======  ==================  ==================
+1        2.16, 2.16          0, 0
+2        296.514, 2.16       298.674, 0
+3        296.514, 119.88     298.674, 122.04
+4        222.912, 119.88     225.072, 122.04
+5        222.912, 198.384    225.072, 200.544
+6        2.16, 198.384       0, 200.544
+=======  ==================  ==================
+
+The notch spans x = 225.072 to 298.674 and y = 122.04 to 200.544, which
+is 73.602 um by 78.504 um. The full-height part of the L, west of
+x = 225.072, is called the west leg, and the part under the notch the east
+leg. The die covers 54,119 um^2 and its bounding box 59,897 um^2, within
+the specification's outline goal of 59,900 um^2.
+
+----------------------------------------------------------------------
+2  Pins
+----------------------------------------------------------------------
+
+2.1  Pin groups
+===============
+
+Every signal pin ends on the die edge. It is 0.2 um deep and one wire of
+its layer wide, 0.024 um on M4 and M5 and 0.032 um on M6. Pins on the
+vertical edges alternate between M4 and M6, starting with M4, and pins on
+the north and south edges are on M5 only. The groups are listed below.
+Positions are the pins' centre lines along the edge, and the pitch is
+that of neighbouring pins.
+
+=====================================  ====  ======================  ======  =======  =======  =========
+Group                                  Pins  Edge                    Layers  First    Last     Pitch
+=====================================  ====  ======================  ======  =======  =======  =========
+``tgt_*``                              35    Notch inner edge,       M4, M6  124.040  156.680  0.96 um
+                                             x = 225.072
+``ifft_*``                             35    West, x = 0             M4, M6  74.384   107.024  0.96 um
+``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North, y = 200.544      M5      21.276   33.564   0.096 um
+``plt_*``                              35    South, y = 0            M5      168.156  197.340  0.384 um
+``scan_*``, ``rst_main_n``             34    South, y = 0            M5      41.868   107.148  0.96 um
+``clk_main``                           1     South, y = 0            M5      152.220  -        -
+=====================================  ====  ======================  ======  =======  =======  =========
+
+Pins on the north and south edges step over the M9 straps, so the pitch
+widens where a strap stands. The register group widens to 2.688 um after
+``reg_wdata[13]`` and ``reg_rdata[6]``. The pilot group widens to
+3.072 um after ``plt_ready``, ``plt_data[4]``, ``plt_data[10]``,
+``plt_data[16]``, ``plt_data[22]`` and ``plt_data[28]``.
+
+These positions are set by the floorplan and no longer depend on the
+netlist. The abstract of run 08 holds them for every group except two.
+There ``clk_main`` stands at x = 73.548, between ``scan_in[15]`` and
+``rst_main_n``, and the pins from ``rst_main_n`` to ``scan_out[15]`` lie
+between x = 76.428 and 108.108. The scan and reset pins are therefore
+listed below in full, as runs of pins at the 0.96 um pitch.
+
+==================================================  ========  ========
+Pins                                                First x   Last x
+==================================================  ========  ========
+``scan_en``, ``scan_in[0]``                         41.868    42.828
+``scan_in[1]`` to ``scan_in[3]``                    46.668    48.588
+``scan_in[4]`` to ``scan_in[6]``                    51.468    53.388
+``scan_in[7]`` to ``scan_in[9]``                    56.268    58.188
+``scan_in[10]``, ``scan_in[11]``                    62.028    62.988
+``scan_in[12]``, ``scan_in[13]``                    66.828    67.788
+``scan_in[14]``, ``scan_in[15]``, ``rst_main_n``    71.628    73.548
+``scan_out[0]`` to ``scan_out[2]``                  76.428    78.348
+``scan_out[3]``, ``scan_out[4]``                    82.188    83.148
+``scan_out[5]``, ``scan_out[6]``                    86.988    87.948
+``scan_out[7]``, ``scan_out[8]``                    91.788    92.748
+``scan_out[9]`` to ``scan_out[11]``                 96.588    98.508
+``scan_out[12]`` to ``scan_out[14]``                101.388   103.308
+``scan_out[15]``                                    107.148   107.148
+==================================================  ========  ========
+
+2.2  Pin order
+==============
+
+Each group runs from its first to its last position in the order listed
+below. On the vertical edges the pins in odd places of the order
+(``tgt_valid``, ``tgt_first`` and the odd data bits) are on M4, and the
+others on M6.
+
+=====================================  =================================================
+Group                                  Order from first to last
+=====================================  =================================================
+``tgt_*``                              ``tgt_valid``, ``tgt_ready``, ``tgt_first``,
+                                       ``tgt_data[0]`` to ``tgt_data[31]``
+``ifft_*``                             ``ifft_valid``, ``ifft_ready``, ``ifft_first``,
+                                       ``ifft_data[0]`` to ``ifft_data[31]``
+``reg_*``, ``clk_reg``, ``rst_reg_n``  ``clk_reg``, ``rst_reg_n``, ``reg_req``,
+                                       ``reg_ack``, ``reg_write``, ``reg_addr[0]`` to
+                                       ``reg_addr[5]``, ``reg_wdata[0]`` to
+                                       ``reg_wdata[31]``, ``reg_rdata[0]`` to
+                                       ``reg_rdata[31]``
+``plt_*``                              ``plt_valid``, ``plt_ready``, ``plt_first``,
+                                       ``plt_data[0]`` to ``plt_data[31]``
+``scan_*``, ``rst_main_n``             ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``,
+                                       ``rst_main_n``, ``scan_out[0]`` to
+                                       ``scan_out[15]``
+=====================================  =================================================
+
+----------------------------------------------------------------------
+3  Power
+----------------------------------------------------------------------
+
+3.1  Supply straps
+==================
+
+The block has one supply pair, VDD and VSS, at 0.7 V at TT. The supply
+pins are the vertical M9 straps. Horizontal M8 straps inside the block
+join them, and stacked vias take both down to the follow-pin rails on M1
+and M2 and to the macros' M4 supply pins. The layers of the grid are
+listed below, with n counting from 0.
+
+======  =====  ===  =======  =========  ===============================  ===========
+Layer   Net    Dir  Width    Pitch      Place                            Role
+======  =====  ===  =======  =========  ===============================  ===========
+M9      VSS    V    1.6 um   10.0 um    Centred at x = 4.16 + 10 n,      30 pins
+                                        n = 0 to 29
+M9      VDD    V    1.6 um   10.0 um    Centred at x = 9.16 + 10 n,      29 pins
+                                        n = 0 to 28
+M8      VDD    H    0.32 um  About 10   On the VDD rail nearest          Inside
+                             um         y = 2.5 + 10 n
+M8      VSS    H    0.32 um  About 10   On the VSS rail nearest          Inside
+                             um         y = 7.5 + 10 n
+M1, M2  Both   H    0.018    0.54 um    Follow-pin rails on every row    Inside
+                    um                  edge
+======  =====  ===  =======  =========  ===============================  ===========
+
+The first M9 strap, VSS, is centred 2.0 um into the core, and each VDD
+strap stands 5.0 um east of a VSS strap. The straps run from about
+y = 2.1 to 198.2 in the west leg. The 15 straps east of x = 223 stop at
+y = 121.04, 1 um below the notch. The M8 straps stop 1 um short of the
+macros, so across the macro rows they run only in the channels between
+the macro pairs, and the M9 straps feed the macros directly. The M8
+straps are not pins, and the abstract shows them only as obstruction.
+
+3.2  Supply feed
+================
+
+The M9 straps do not reach the die edge. They end 2.1 um inside the
+south edge, 2.3 um inside the north edge and 1 um below the notch, so the
+chip must connect to them from above. In the kit the only layer above M9
+is Pad.
+
+The static drop of section 3.3 was computed with every M9 strap held at
+its supply over its whole length. The chip must therefore connect each of
+the 59 straps to its own grid. The drop of the chip's grid, and the drop
+along a strap between the chip's feed points, belong to the chip's share.
+
+3.3  Power and static drop
+==========================
+
+The power of one copy on the workload of the testbench at TT, with the
+parasitics of the layout, is listed below by group.
+
+==================================  ==========  ==================
+Group                               Power       Run
+==================================  ==========  ==================
+Sequential cells                    9.35 mW     sign-off on run 08
+Combinational cells                 8.79 mW     sign-off on run 08
+Clock tree                          5.57 mW     sign-off on run 08
+Macros                              70.79 mW    sign-off on run 08
+Total                               94.50 mW    sign-off on run 08
+Leakage, included above             1.88 mW     sign-off on run 08
+Two copies                          189.0 mW    sign-off on run 08
+==================================  ==========  ==================
+
+The sign-off configuration adds 3 mW to each macro on top of the power in
+the macro's Liberty, so 39.0 mW of the macro figure is that allowance.
+Glitch power is not counted.
+
+The specification limits the static drop to 2.5 % of the supply on each
+rail, for the block and the chip together. The block's own share, at the
+power above and with every strap held at its supply, is listed below. The
+chip's share is what remains of the limit.
+
+=====  ===============  ==================  ======================  ==================  ==================
+Rail   Limit            Block               Worst point in block    Left for the chip   Run
+=====  ===============  ==================  ======================  ==================  ==================
+VDD    2.5 % (17.5 mV)  0.725 % (5.07 mV)   ``clkbuf_macro_3`` at   1.775 % (12.43 mV)  sign-off on run 08
+                                            (165.402, 197.910)
+VSS    2.5 % (17.5 mV)  1.475 % (10.32 mV)  ``clkbuf_macro_5`` at   1.025 % (7.18 mV)   sign-off on run 08
+                                            (265.518, 85.860)
+=====  ===============  ==================  ======================  ==================  ==================
+
+----------------------------------------------------------------------
+4  Routing over the block
+----------------------------------------------------------------------
+
+Inside the block, signals are routed on M2 to M7, and the supplies use
+M1, M2, M8 and M9. The sign-off configuration holds signals to M7 and
+supplies to M9, and the routing check of run 08 found no net above
+either. The use of each layer is listed below.
+
+======  =============================================  ====================
+Layer   Use in the block                               Signal wire, run 08
+======  =============================================  ====================
+M1      Follow-pin rails                               None
+M2      Follow-pin rails, signals                      150,317 um
+M3      Signals                                        173,180 um
+M4      Signals, macro pins, pins on the vertical      87,580 um
+        edges
+M5      Signals, pins on the north and south edges     25,466 um
+M6      Signals, pins on the vertical edges            50,796 um
+M7      Signals                                        1,621 um
+M8      Horizontal supply straps                       None
+M9      Vertical supply straps, the supply pins        None
+Pad     Nothing                                        None
+======  =============================================  ====================
+
+The abstract of run 08 obstructs every layer from M1 to Pad over the
+whole bounding box, the notch included. As delivered, it lets the chip
+route nothing over the block and place nothing in the notch, and it also
+covers the M9 straps that the chip must feed from above.
+
+The layout itself leaves the following free:
+
+- M8 between the straps, which are 0.32 um wide and about 5 um apart,
+  and over the macros, where the straps stop 1 um short,
+- M9 between the straps, 3.4 um between neighbours,
+- Pad over the whole block,
+- every layer in the notch, which holds nothing of the block.
+
+Using them needs an abstract that obstructs only what is drawn and has
+the L outline, and that abstract has not been written. Pins are reached
+from outside the die on their own layer. No keep-out outside the die has
+been derived for the block. Its edge rails and their via stacks stay
+within the 2.16 um ring between core and die.
+
+----------------------------------------------------------------------
+5  Second instance
+----------------------------------------------------------------------
+
+The second copy may be placed mirrored. Its layout is the same, so only
+the places of pins, notch and straps change. With the die's width
+W = 298.674 um and height H = 200.544 um, MY maps a point (x, y) of the
+block to (W - x, y), MX to (x, H - y) and R180 to (W - x, H - y), each
+measured from the south-west corner of the mirrored copy. The edges that
+each orientation gives are listed below.
+
+=======  ==========  =====================  =====  ========  ===================  ======================
+Orient   Notch       Target pins            IFFT   Register  Pilot, scan and      ``clk_main`` at
+                                                   port      ``rst_main_n``
+=======  ==========  =====================  =====  ========  ===================  ======================
+R0       North-east  x = 225.072, facing E  West   North     South                (152.220, 0)
+MY       North-west  x = 73.602, facing W   East   North     South                (146.454, 0)
+MX       South-east  x = 225.072, facing E  West   South     North                (152.220, 200.544)
+R180     South-west  x = 73.602, facing W   East   South     North                (146.454, 200.544)
+=======  ==========  =====================  =====  ========  ===================  ======================
+
+MY reverses the order of the north and south groups along x, so
+``clk_reg`` stands at x = 277.398 and ``reg_rdata[31]`` at 265.110. MX
+reverses the order of the vertical groups along y, so ``tgt_valid``
+stands at y = 76.504 and ``tgt_data[31]`` at 43.864, and the IFFT group
+runs from y = 126.160 down to 93.520. R180 does both. No pin changes its
+layer.
+
+The nets of the straps do not swap. Under MY and R180 the VSS straps are
+centred at x = 4.514 + 10 n and the VDD straps at 9.514 + 10 n from the
+west edge of the copy, 0.354 um east of their places in R0. Under MX and
+R180 the straps end 2.3 um inside the south edge and 2.1 um inside the
+north edge.
+
+Which mirroring keeps the notch usable depends on where the
+fading-channel block stands. If it lies north of the block, as for a copy
+in R0, only MY keeps the notch on the north side. MX and R180 move it to
+the south edge, where it can take only a fading-channel block that lies
+south of the copy. The placements of two copies that meet along an edge
+or at the notch are compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Placement
+     - Notches
+     - Shared edge
+   * - R0 west, MY east, abutted
+     - One pocket 147.204 um wide and 78.504 um deep, open to the north,
+       with the target pins of both copies on its side walls.
+     - The east legs meet along 122.04 um that carry no pins, so the
+       copies can abut.
+   * - R0 south, MX north
+     - One pocket 73.602 um wide, open to the east, 157.008 um tall plus
+       the gap between the copies.
+     - The two register ports face each other at the same x, so a
+       routing channel is needed between the copies.
+   * - R0 north, MX south
+     - Two notches, at the north of the one copy and the south of the
+       other, both open to the east.
+     - The pilot, scan, reset and ``clk_main`` pins face each other, so a
+       routing channel is needed.
+   * - R180 with its south-west corner at (225.072, 122.04) of an R0 copy
+     - The two notches coincide and are closed on all four sides, so the
+       fading-channel block cannot reach them.
+     - The copies interlock and share the notch's edges.
+
+The straps of an MY copy abutted east of an R0 copy lie 0.972 um west of
+a 10 um grid that continues the straps of the R0 copy. A gap of 0.972 um
+between the copies puts both on one grid.
+
+----------------------------------------------------------------------
+6  Clocks
+----------------------------------------------------------------------
+
+6.1  Clocks and pins
+====================
+
+The block has two clocks and no generated clock. They are listed below.
+
+=============  ============================  ==========  =====  ===========  ===========
+Clock          Pin                           Functional  Shift  Setup        Hold
+                                                                uncertainty  uncertainty
+=============  ============================  ==========  =====  ===========  ===========
+``clk_main``   South edge, x = 152.220, M5   1.16257 ns  10 ns  35 ps        8 ps
+``clk_reg``    North edge, x = 21.276, M5    10 ns       10 ns  35 ps        8 ps
+=============  ============================  ==========  =====  ===========  ===========
+
+``clk_main`` runs at 860.16 MHz and ``clk_reg`` at 100 MHz, asynchronous
+to each other, in functional operation. They meet only at synchronizers
+and at data qualified by a synchronized strobe (block specification,
+section 5). In the shift mode both run at 100 MHz from the tester. The
+sign-off drives each clock pin with a BUFx2_ASAP7_75t_R.
+
+6.2  Insertion delay
+====================
+
+The port budgets of section 8 are counted from the mean clock arrival at
+the block's registers, with the macros left out. The chip sees each clock
+pin as a sink with that insertion delay, so its tree must reach the pin
+earlier than its own link registers by the same amount. The timing
+models (interface specification, section 9) give the shortest and the
+longest clock-tree path for the chip's own balancing. The clock figures
+are listed below.
+
+=================================================  ==========  ==========  ==========
+Figure, run 08                                     SS          TT          FF
+=================================================  ==========  ==========  ==========
+``clk_main``, mean arrival at the registers        451.8 ps    335.6 ps    270.2 ps
+``clk_main``, tree paths in the timing models,     349.2 to    262.7 to    213.0 to
+rising edge                                        532.1 ps    389.4 ps    310.1 ps
+``clk_main``, pin capacitance                      2.42 fF     2.52 fF     2.67 fF
+``clk_main``, port-register skew (limit 58.1 ps)   53.2 ps     39.1 ps     31.2 ps
+``clk_reg``, mean arrival at the registers         68.3 ps     49.9 ps     39.4 ps
+``clk_reg``, tree paths in the timing models,      52.5 to     39.5 to     32.2 to
+rising edge                                        57.8 ps     43.5 ps     35.5 ps
+``clk_reg``, pin capacitance                       2.18 fF     2.27 fF     2.41 fF
+``clk_reg``, port-register skew                    0.9 ps      0.8 ps      0.8 ps
+Macro clocks ahead of the flops                    57 to       -           -
+                                                   82 ps
+=================================================  ==========  ==========  ==========
+
+The port-register skew is the largest distance of a port register's
+clock from the mean arrival, over the 152 port registers of ``clk_main``
+and the 74 of ``clk_reg``. The macro clock pins hang on the register tree
+with their arrival advanced, to give the macros the hold they need at
+their inputs (block specification, section 10). The advance is internal
+and asks nothing of the chip.
+
+Run 08 had ``clk_main`` at x = 73.548. The pin now enters below the
+centre of the core, where the tree's root stands, so every ``clk_main``
+figure above will change with the next run.
+
+----------------------------------------------------------------------
+7  Resets
+----------------------------------------------------------------------
+
+The block has two asynchronous, active-low resets, listed below. Each is
+asserted asynchronously and released synchronously by a reset
+synchronizer in its own domain, and each domain also samples the other
+domain's reset pin through two flops.
+
+==============  ============================  ========  ===========  ===============  ================
+Reset           Pin                           Domain    Minimum low  clk_reg cycles   clk_main cycles
+==============  ============================  ========  ===========  ===============  ================
+``rst_main_n``  South edge, x = 73.548, M5    clk_main  40 ns        4                35
+``rst_reg_n``   North edge, x = 21.372, M5    clk_reg   40 ns        4                35
+==============  ============================  ========  ===========  ===============  ================
+
+Both clocks must run while a reset is low, because the minimum length
+counts the edges that carry a main reset into the register domain
+(block specification, section 6). ``tgt_ready`` and ``plt_ready`` fall at
+the assertion of ``rst_main_n`` without waiting for a clock edge. After
+release the main-domain synchronizer lets go two or three ``clk_main``
+edges after ``rst_main_n`` rises, and the two ready signals rise one edge
+later. The state of every port during a reset is given in the interface
+specification, section 8.4.
+
+The constraints refer each reset pin to its own clock with zero input
+delay, bound its paths to one ``clk_main`` period and remove its hold and
+removal checks. The resets are held high in the shift mode.
+
+----------------------------------------------------------------------
+8  Port budgets
+----------------------------------------------------------------------
+
+The port delays of the sign-off configuration are listed below. Each is
+the part of the clock period used outside the block, counted from the
+mean clock arrival of section 6.2. The minimum input and output delay is
+0 on every port. In sign-off every input is driven by a
+BUFx2_ASAP7_75t_R and every output loaded with 4 fF.
+
+=================================================  ====  ==========  ===========  ===========
+Ports                                              Dir   Clock       Functional   Shift
+=================================================  ====  ==========  ===========  ===========
+``tgt_valid``, ``tgt_first``, ``tgt_data``         in    clk_main    410 ps       410 ps
+``tgt_ready``                                      out   clk_main    410 ps       410 ps
+``ifft_ready``                                     in    clk_main    520 ps       520 ps
+``ifft_valid``, ``ifft_first``, ``ifft_data``      out   clk_main    520 ps       520 ps
+``plt_valid``, ``plt_first``, ``plt_data``         in    clk_main    580 ps       580 ps
+``plt_ready``                                      out   clk_main    580 ps       580 ps
+``reg_req``, ``reg_write``, ``reg_addr``,          in    clk_reg     5 ns         5 ns
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                         out   clk_reg     5 ns         5 ns
+``scan_in``                                        in    clk_main    581 ps       5 ns
+``scan_out``                                       out   clk_main    581 ps       5 ns
+``rst_main_n``                                     in    clk_main    0            0
+``rst_reg_n``                                      in    clk_reg     0            0
+``scan_en``                                        in    -           Held at 0    Held at 1
+=================================================  ====  ==========  ===========  ===========
+
+``ifft_ready`` controls the output register and the FIFO read in the
+same cycle, so it is not registered at the port. ``tgt_valid`` and
+``tgt_first`` also reach the ready register directly. ``tgt_ready``,
+``plt_ready`` and ``reg_ack`` pass one AND gate with their domain's reset
+after the register. The time left inside the block for each link is
+derived in the block specification, section 11.3.
+
+The timing models are written without a driver on the inputs, so that
+the chip's own driver is not counted twice. The hand-off constraints find
+the register nearest the mean arrival with a procedure of the sign-off
+command, so they can be read only in a session that loads it.
+
+----------------------------------------------------------------------
+9  Scan and shift mode
+----------------------------------------------------------------------
+
+Every functional flop except the four of the reset synchronizers is a
+scan flop, stitched into 16 chains from ``scan_in[c]`` to
+``scan_out[c]``. The scan structure is listed below.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+Chains                     16, balanced to within one flop
+Scan enable                ``scan_en``, 1 in the shift mode and 0 in functional
+                           operation
+Clock gates                Open while ``scan_en`` is 1
+Shift clocks               ``clk_main`` and ``clk_reg``, both 10 ns (100 MHz)
+Scan port budgets          5 ns in and out against ``clk_main``, half the shift
+                           period
+Resets                     Held high during shift
+Lockup latches             DLLx1, where a chain passes from one clock tree to
+                           the other
+=========================  ====================================================
+
+The chains of run 08 are listed below. Every flop passes the shifted bit
+through its inverting output, so a chain of odd length delivers its data
+inverted at ``scan_out``.
+
+==============================  ===============  ==============  ==========  ======
+Chains                          Flops            Lockup latches  Output      Run
+==============================  ===============  ==============  ==========  ======
+0, 3, 7                         635 each         None            Inverted    run 08
+2                               634, of which    2               True        run 08
+                                79 on clk_reg
+1, 4 to 6, 8 to 15              634 each         None            True        run 08
+All                             10,147           2               -           run 08
+==============================  ===============  ==============  ==========  ======
+
+The shift-mode figures of run 08 are listed below.
+
+================================================  =============  ==================
+Figure                                            Value          Run
+================================================  =============  ==================
+Flush of all 16 chains                            Passes over    run 08
+                                                  731 cycles
+Worst setup slack in the shift mode, SS           +444.4 ps      sign-off on run 08
+Worst hold slack in the shift mode, FF            +6.5 ps        sign-off on run 08
+================================================  =============  ==================
+
+The timing models describe the functional mode only. The shift mode is
+covered by its own constraints in the views of the interface
+specification, section 9. Capture cycles run with ``scan_en`` low under
+the functional constraints, and no separate capture mode is signed off.
+
+----------------------------------------------------------------------
+10  Estimates and open figures
+----------------------------------------------------------------------
+
+10.1  Estimates
+===============
+
+The SRAM has only a typical timing view and an abstract without layout.
+Every figure that rests on them is an estimate, as listed below.
+
+===========================================  =====================================================
+Figure                                       Rests on
+===========================================  =====================================================
+Timing of every path into, out of or         The typical Liberty of fakeram_256x128, used at SS
+through a macro, at every corner             and FF with a 10 % derate
+Minimum period of the macros                 The same Liberty
+Macro clock advance and hold at the macro    The macros' 50 ps hold from the same Liberty
+inputs
+Timing models at SS and FF                   The same typical macro view, loaded at every corner
+Power of the macros and of the block         The macro's Liberty power plus 3 mW per macro
+(section 3.3)
+Static drop (section 3.3)                    That power
+DRC and LVS over the macros                  The macro's abstract. The layout holds the macros as
+                                             empty cells, and the chip receives no layout for
+                                             them.
+===========================================  =====================================================
+
+10.2  Not measured
+==================
+
+The figures listed below have not been measured or have not been
+written yet.
+
+===========================================  =====================================================
+Figure                                       State
+===========================================  =====================================================
+``clk_main`` insertion delay and skew with   Not measured. Run 08 had the pin at x = 73.548.
+the pin at x = 152.220
+Static drop with the pin at x = 152.220      Not measured
+Abstract with ``clk_main`` at x = 152.220    Not written
+Abstract with the L outline and              Not written. The abstract of run 08 obstructs the
+obstruction on drawn shapes only             bounding box on every layer (section 4).
+Dynamic drop and current density             Not analysed
+Slew limit at the clock and reset pins       Not set. Sign-off assumes a BUFx2_ASAP7_75t_R driver.
+Keep-out for the chip outside the die        Not derived
+DRC of the whole die                         The deck ran on 126 of the die's 630 windows in
+                                             run 08
+LVS with device extraction                   Not run. The kit has no LVS deck, so the layout's
+                                             wires were traced to the cells' pins.
+===========================================  =====================================================
