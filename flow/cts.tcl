@@ -215,7 +215,8 @@ foreach inst [$block getInsts] {
 # clocked up to 81 ps before the ungated ones, and a path from the inversion control into its register file paid
 # that skew. Each early gate gets a chain of delay buffers at its clock pin, as many stages as bring the mean
 # arrival of its flops within gate_tolerance of the ungated flops' mean. A late gate first moves one tree level
-# up. The chains are measured and trimmed over three rounds.
+# up, and again in each round while it stays late without a chain. The chains are measured and trimmed over
+# five rounds.
 set gate_tolerance 11.0
 set stage_guess    22.0
 set delay_buffer   BUFx2_ASAP7_75t_R
@@ -336,20 +337,32 @@ proc keep_best {} {
     foreach index [lsearch -all $gates *] {
         set gate [lindex $gates $index]
         if {![dict exists $gate best] || abs([dict get $gate error]) < abs([lindex [dict get $gate best] 1])} {
-            dict set gate best [list [dict get $gate stages] [dict get $gate error]]
+            dict set gate best [list [dict get $gate stages] [dict get $gate error] [dict get $gate source]]
         }
         lset gates $index $gate
     }
 }
 keep_best
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     set changed 0
     foreach index [lsearch -all $gates *] {
         set gate [lindex $gates $index]
         set error  [dict get $gate error]
         set stages [dict get $gate stages]
         if {abs($error) <= $gate_tolerance} continue
+
+        # A late gate without a chain goes one more level up
+        if {$error > 0 && $stages == 0} {
+            set parent [driver_input [dict get $gate source]]
+            if {$parent eq "" || $parent eq "NULL"} continue
+            dict set gate source $parent
+            lset gates $index $gate
+            set_chain $index 0
+            incr changed
+            continue
+        }
+
         set wanted [expr {max(0, $stages + int(round(-$error / $stage_guess)))}]
         if {$wanted == $stages} continue
         set_chain $index $wanted
@@ -362,12 +375,15 @@ for {set round 0} {$round < 4} {incr round} {
     keep_best
 }
 
-# Each gate keeps the chain that came closest
+# Each gate keeps the place and chain that came closest
 set changed 0
 foreach index [lsearch -all $gates *] {
-    set best [lindex [dict get [lindex $gates $index] best] 0]
-    if {$best == [dict get [lindex $gates $index] stages]} continue
-    set_chain $index $best
+    set gate [lindex $gates $index]
+    lassign [dict get $gate best] stages error source
+    if {$stages == [dict get $gate stages] && $source eq [dict get $gate source]} continue
+    dict set gate source $source
+    lset gates $index $gate
+    set_chain $index $stages
     incr changed
 }
 estimate_parasitics -placement
