@@ -47,6 +47,7 @@ include flow/flow.mk
 include flow/post.mk
 include flow/handoff.mk
 include checks/reports.mk
+include tests/xcheck/xcheck.mk
 
 signoff-early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
