@@ -848,22 +848,69 @@ widths and pitches.
 10  Clock tree
 ----------------------------------------------------------------------
 
-``clk_main`` enters on the south edge of the west leg and ``clk_reg`` on
-the north edge at channel 0, close to the register port. The port
-registers of each link sit next to their pins on short branches, so their
-clock arrival stays near the mean.
+10.1  Structure
+===============
+
+``clk_main`` enters on the south edge at x = 152.2 um, below the centre of
+the core, where the tree builder puts the root of the register tree
+(143, 96 um in run 08). The trunk from the pin to the root is therefore
+about 96 um long. In runs 01 to 08 the pin stood at x = 73.5 um, the trunk
+was 166 um long and passed six repeaters, about 130 ps at SS, before the
+first tree buffer. ``clk_reg`` enters on the north edge at channel 0,
+close to the register port.
+
+The tree builder builds an H-tree of LVT buffers (BUFx4 to BUFx12) for the
+ungated flops, in clusters of up to 12 flops within 25 um, and a shallow
+tree of its own for the 50 clock gates. Left so, the flops behind the
+gates were clocked up to 81 ps before the ungated flops in run 08, and the
+worst setup path of that run paid 128 ps of skew from an ungated flop into
+the inversion engine's register file. The flow therefore levels each gate
+with the ungated flops after the tree is built. An early gate gets a chain
+of BUFx2 delay buffers at its clock pin, about 24 ps per stage at SS, and a
+late gate moves up the tree one level at a time. The chains are measured
+and trimmed until the mean arrival of each gate's flops is as close as the
+stages allow to the mean of the ungated flops.
+
+The port registers of each link are moved to tree nets that clock them
+near the mean arrival of their clock, because the port budgets count from
+that mean.
+
+10.2  Balance bound
+===================
+
+The mean arrival of the flops behind each clock gate must lie within 30 ps
+of the mean arrival of the ungated flops of the same clock at SS. The
+bound is derived from the means of levelling. A delay stage is about 24 ps
+at SS, so a gate can be put within half a stage, 12 ps, of the target on
+the placed design. The tree's wires are estimated at that point, and the
+routed and extracted tree shifted the gates' means by up to 18 ps against
+the estimate, so the bound is 12 + 18 = 30 ps. At 30 ps a path between a
+gated and an ungated flop pays at most the skew that a path between two
+ungated flops in neighbouring branches of the H-tree already pays, and 30
+ps is also the bound that the register-to-register budget of section 11.1
+can carry with the 40 ps of section 12 kept.
+
+The bound is checked on the final layout with the sign-off parasitics at
+SS. The check reports the minimum, mean and maximum arrival of every sink
+group (ungated flops, the flops behind each gate, the macro clock pins and
+the port registers) and fails where a gate's mean lies outside the bound.
+
+10.3  Macro clock advance
+=========================
 
 A macro input needs 50 ps of hold at all corners. With 8 ps of hold
 uncertainty a launching flop must give 58 ps, but at FF it gives about
 31 ps, so each of the 1,666 timed macro inputs would need delay
 (8 coefficient macros with 8 address, 112 data and 2 control pins, and 5
 pilot macros with 8, 128 and 2). The macro clock pins therefore hang on the
-register tree, with their arrival advanced by about 40 ps at FF, which
-covers the 27 ps shortfall and the OCV of the branches that the two clocks
-do not share. The advance costs the same on the setup of paths into the
-macros, which have over 400 ps of slack (section 11), and gives it back on
-the read-data paths. No recorded run has built the clock tree yet, so the
-hold repair at the macro inputs has not been measured.
+register tree, clocked about 80 ps at SS (about 45 ps at FF) ahead of the
+mean arrival of the flops. The advance covers the 27 ps shortfall and the
+OCV of the branches that the two do not share. It costs the same on the
+setup of paths into the macros, which have over 400 ps of slack
+(section 11), and gives it back on the read-data paths. Each channel's
+macros share one BUFx12, which is put midway between a VDD and a VSS strap
+of M9, because it switches every cycle and sets the static drop of its
+rails (section 9.5).
 
 ----------------------------------------------------------------------
 11  Timing budget
@@ -1029,6 +1076,16 @@ radix-2 reciprocal, which took 17,240 cells off the unit and 4,284 um^2
 off the core. The placed count of run 03, 77,087 cells, leaves about 22,900
 cells of the specification's limit of 100,000 for the clock tree and hold
 buffers.
+
+The planned size is therefore corrected to 67,000 logic cells. With
+``INV_LANES`` at its minimum of 1 there is no smaller configuration that
+keeps the function, and the frozen netlist measures 66,746 logic cells at
+synthesis (run 08), with buffers and ties aside. The difference from the
+specification's estimate of 50,000 lies in the two multiplier arrays named
+above, which the estimate did not size. As placed and routed in run 08, the
+block has 72,988 standard-cell instances, with 7,060 tap and end cells
+counted apart. Both counts stay within the specification's limit of
+100,000 cells.
 
 ----------------------------------------------------------------------
 14  RTL freeze
