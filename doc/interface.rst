@@ -515,26 +515,138 @@ below.
 9  Views for integration
 ----------------------------------------------------------------------
 
-``make handoff`` writes the views of the signed-off block to
-``build/handoff``. They are listed in the table below.
+``make handoff`` writes the views of a signed-off block to
+``build/handoff``. It reads a final database and the output of the
+sign-off command on that database, and rebuilds neither, so the flow and
+the sign-off command must have run first. Each source is named by a make
+variable, as listed in the table below. A block after the ECO is handed off
+by setting the variables to the ECO's database and to the sign-off of the
+ECO configuration.
 
-==========================  ==================================================
-File                        Contents
-==========================  ==================================================
-``albion_ota.gds``          Layout, cells as instances, the 13 macros as
-                            empty cells of the kit's fakeram_256x128
-``albion_ota.lef``          Abstract with pins on M4 to M6 and supplies on M9
-``albion_ota_SS.lib``       Timing model at the slow corner
-``albion_ota_TT.lib``       Timing model at the typical corner
-``albion_ota_FF.lib``       Timing model at the fast corner
-``albion_ota.v``            Final netlist with scan
-``albion_ota.spef``         Parasitics of the routed block
-``albion_ota_func.sdc``     Constraints of the functional mode
-``albion_ota_shift.sdc``    Constraints of the scan shift mode
-==========================  ==================================================
+====================  ======================================  ========================================
+Variable              Source                                  Default
+====================  ======================================  ========================================
+``HANDOFF_ODB``       Final database                          ``build/flow/6_final.odb``
+``HANDOFF_V``         Final netlist                           ``build/flow/6_final.v``
+``HANDOFF_GDS``       Final layout                            ``build/flow/6_final.gds``
+``HANDOFF_REPORTS``   Output folder of the sign-off command   ``build/signoff/albion_ota``
+``HANDOFF_SPEF_DIR``  Sign-off parasitics ``SS.spef``,        ``build/signoff/albion_ota/parasitics``
+                      ``TT.spef`` and ``FF.spef``
+``HANDOFF_DIR``       Folder of the views                     ``build/handoff``
+====================  ======================================  ========================================
+
+A view is written again when the content of one of its sources changes or
+a variable names another file. The views are listed in the table below.
+
+=================================  ==================================================
+File                               Contents
+=================================  ==================================================
+``albion_ota.lef``                 Abstract of the L outline (section 9.1)
+``albion_ota.gds``                 Layout, cells as instances, the 13 macros as
+                                   empty cells of the kit's fakeram_256x128
+``albion_ota.v``                   Final netlist with scan
+``albion_ota_SS.lib``              Timing model at the slow corner
+``albion_ota_TT.lib``              Timing model at the typical corner
+``albion_ota_FF.lib``              Timing model at the fast corner
+``albion_ota_SS.spef``             Sign-off parasitics at the slow corner
+``albion_ota_TT.spef``             Sign-off parasitics at the typical corner
+``albion_ota_FF.spef``             Sign-off parasitics at the fast corner
+``albion_ota_func.sdc``            Constraints of the functional mode
+``albion_ota_shift.sdc``           Constraints of the scan shift mode
+``albion_ota_func_setup_SS.rpt``   Sign-off setup paths of the functional mode at SS
+``albion_ota_func_hold_FF.rpt``    Sign-off hold paths of the functional mode at FF
+``albion_ota_shift_setup_SS.rpt``  Sign-off setup paths of the shift mode at SS
+``albion_ota_shift_hold_FF.rpt``   Sign-off hold paths of the shift mode at FF
+``albion_ota_ir_VDD.rpt``          Sign-off static drop summary of VDD
+``albion_ota_ir_VSS.rpt``          Sign-off static drop summary of VSS
+``README.txt``                     The views, their sources and the sign-off
+                                   figures, with the estimates of section 9.3
+                                   marked
+=================================  ==================================================
+
+9.1  Abstract
+=============
+
+The abstract is written from the final database as a macro of class
+BLOCK. Its origin is the south-west corner of the die and its size the
+bounding box, 298.674 um by 200.544 um. The symmetry is X and Y, which
+allows the orientations R0, MX, MY and R180 ("Albion-OTA integration
+notes", section 5). A rotation by 90 degrees is not allowed, because it
+would turn the straps and the pin layers across their preferred
+direction. The contents of each layer are listed in the table below.
+
+==========  =========================================================
+Layer       Contents
+==========  =========================================================
+M1 to M3    Obstruction over the two rectangles of the L
+M4 to M6    Signal pins as placed in the database, and obstruction
+            over the two rectangles of the L
+M7          Obstruction over the two rectangles of the L
+M8          VDD and VSS pins on every M8 strap, and obstruction over
+            the rest of the L
+M9          VDD and VSS pins on every M9 strap, and nothing else
+Pad         Nothing
+==========  =========================================================
+
+Nothing of the block is placed in the notch. Signals use M1 to M7 and the
+supplies M8 and M9. M8 also carries the via-stack pads of the rails
+between its straps, so it is obstructed wherever it is not a strap. M9
+carries the straps only, so the chip may route over the block on M9
+between them. The signal pins lie within the obstruction of their layer,
+as in the kit's abstract of the SRAM, and are reached from outside the
+die. ``clk_main`` and ``clk_reg`` are clock pins. The supply pins have
+direction INOUT and no abutment shape, because the straps stop short of
+the die edge.
+
+The abstract is read back after the technology LEF in a separate OpenROAD
+session and compared with the database, and ``make handoff`` fails on a
+warning of the reader or on any of the following:
+
+- a pin that is missing, added, or differs in direction, use, layer or
+  rectangle,
+- a supply shape of the database that lies on no strap of the abstract,
+- an obstruction that leaves the L, overlaps a pin, or leaves part of M1
+  to M8 in the L uncovered,
+- an obstruction on M9 or Pad, or a shape of the database on M9 or Pad
+  that is not a supply strap.
+
+9.2  Timing models and constraints
+==================================
 
 Each timing model is written in a session of its own, with only that
-corner's libraries loaded, because with several corners loaded the fast
-model takes the slow clock-to-output delay. The constraints are read
-without their driving cell on the inputs, so that the driver of the
-integrating level is not counted twice.
+corner's libraries and that corner's sign-off parasitics loaded, because
+with several corners loaded the fast model takes the slow clock-to-output
+delay. The functional constraints are read without their driving cell on
+the inputs, so that the driver of the integrating level is not counted
+twice.
+
+The project's constraints take the reference register of the port
+budgets from a procedure of the sign-off command. The handed-off
+constraints are written out by OpenROAD from a session that read the
+database, the TT libraries, the TT parasitics and the constraints of the
+mode. Every port budget is then referred to the clock pin of the register
+nearest the mean clock arrival at TT, as the sign-off command chooses it
+at TT, and the file is read without the sign-off command. Its times are
+in ps, and it keeps the driving cell and the load of sign-off.
+
+The kit's clock gates carry a condition on their clock arc that stops the
+rising clock at every gate while ``scan_en`` is held at 1. Every session
+of the hand-off reads the sequential libraries with that condition
+removed, as the sign-off command does, so that the registers behind the
+clock gates keep their clock in the shift mode.
+
+9.3  Estimates
+==============
+
+The SRAM has only a typical timing view and an abstract without layout.
+The figures of the views that rest on them are estimates, as listed in
+the table below.
+
+====================================  ==================================================
+Figure                                Rests on
+====================================  ==================================================
+Macro timing in the timing models     The typical Liberty of fakeram_256x128, used at
+and the timing reports                every corner with a 10 % derate
+Power                                 The macro's Liberty power plus 3 mW per macro
+Static drop in the IR reports         That power
+====================================  ==================================================

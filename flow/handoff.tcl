@@ -1,13 +1,11 @@
 # ------------------------------------------------------------------
-# handoff.tcl - abstract and timing views of the final block
+# handoff.tcl - timing models and constraints of a final block
 # ------------------------------------------------------------------
 # One corner a session: with several corners loaded the fast view takes the slow clock-to-output.
 
-set final  $::env(FLOW_BUILD)/6_final.odb
-set spef   $::env(FLOW_BUILD)/6_final.spef
-set out    $::env(HANDOFF_DIR)
-set corner $::env(HANDOFF_CORNER)
+set corner  $::env(HANDOFF_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set seq_dir $::env(HANDOFF_LIB_DIR)
 
 # ==================================================================
 # Libraries of the corner
@@ -18,30 +16,42 @@ set lib_names {
     INVBUF_%s_%s_nldm_220122.lib.gz
     OA_%s_%s_nldm_211120.lib.gz
     SIMPLE_%s_%s_nldm_211120.lib.gz
-    SEQ_%s_%s_nldm_220123.lib
 }
 foreach vt {LVT RVT SLVT} {
     foreach name $lib_names {
         read_liberty $lib_dir/asap7sc7p5t_[format $name $vt $corner]
     }
+    read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 
 # ==================================================================
 # Final block
 # ==================================================================
-read_db $final
-read_spef $spef
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1
-set ::handoff_views 1
-read_sdc $::env(PROJECT_ROOT)/constraints/albion_ota_func.sdc
 
 # ==================================================================
 # Views
 # ==================================================================
-write_timing_model -library_name albion_ota_$corner -cell_name albion_ota $out/albion_ota_$corner.lib
+set out  $::env(HANDOFF_OUT)
+set mode $::env(HANDOFF_MODE)
 
-if {$corner eq "TT"} {
-    write_abstract_lef -bloat_occupied_layers $out/albion_ota.lef
+switch $::env(HANDOFF_VIEW) {
+    liberty {
+        set ::handoff_views 1
+        read_sdc $::env(PROJECT_ROOT)/constraints/albion_ota_$mode.sdc
+        write_timing_model -library_name albion_ota_$corner -cell_name albion_ota $out
+    }
+    sdc {
+        # The port budgets take their reference register from a procedure of the sign-off command. write_sdc
+        # resolves it to a fixed clock pin, so the written file reads without that procedure.
+        read_sdc $::env(PROJECT_ROOT)/constraints/albion_ota_$mode.sdc
+        write_sdc -no_timestamp -digits 3 $out
+    }
+    default {
+        error "unknown hand-off view $::env(HANDOFF_VIEW)"
+    }
 }
