@@ -741,30 +741,34 @@ may hold routing and the mouths of the channels, nothing else.
 9.3  Unit regions
 =================
 
-The flow sets no placement regions. The timing-driven placer is expected
-to put the units along the data flow, in the regions listed below, and the
-long-wire estimates of section 11.2 assume them. The placed positions of
-runs 02 and 03 have not been compared with these regions.
+The flow sets no placement regions. The timing-driven placer puts the
+units along the data flow, and the regions below are where it put them in
+run 09, given as the span of the middle 80 % of each unit's cells.
 
-===================================  ============================================
-Logic                                Region
-===================================  ============================================
-Target input register, framing,      Foot of the notch's inner edge, near
-coefficient read decode              (223, 122)
-Broadcast stages                     Through the 28.37 um gap, westward
-Channel logic (bank multiplexer,     Coefficient channels 0 to 3
-capture register, macro drivers)
-Apply columns 0 to 2                 Under channels 0 to 2, y = 64.5 to 114.5
-Apply column 3                       West of the pilot row (x below 167.77),
-                                     y = 64.5 to 114.5
-Serializer, FIFO, port register      West edge, next to the IFFT pins
-Ready register                       Between the IFFT pins and the notch
-Pilot accumulator                    Pilot channels and the strip above them in
-                                     the east leg
-Inversion engine                     South-west band, x = 2.16 to 167.77,
-                                     y = 2.16 to 64.5
-Register port and register file      Channel 0, upper part
-===================================  ============================================
+==========================  ======  ==================  ==================  ==========================================
+Unit                        Cells   x (um)              y (um)              Place
+==========================  ======  ==================  ==================  ==========================================
+Apply column 0              7,312   6 to 40             59 to 109           Under channels 0 and 1, west edge
+Apply column 1              7,334   46 to 80            63 to 113           Under channel 1
+Apply column 2              7,346   89 to 162           83 to 113           Under channels 2 and 3
+Apply column 3              7,352   178 to 255          108 to 155          Foot of the notch, east of channel 3
+                                                                            and above the pilot row
+Apply input, output, FIFO   3,785   11 to 106           39 to 131           West leg, along the IFFT pins
+Inversion engine            25,320  94 to 221           31 to 97            South band of the west leg
+Pilot accumulator           7,081   165 to 272          9 to 65             Pilot channels and the strip above them
+Coefficient store logic     2,941   25 to 170           123 to 187          Coefficient channels 0 to 3
+Register port               896     23 to 79            178 to 195          Channel 0, upper part
+==========================  ======  ==================  ==================  ==========================================
+
+The plan first put apply column 3 west of the pilot row, about 90 um from
+channel 3, because the apply band under channel 3 would have landed on the
+pilot row (design review R1). The placer instead puts column 3 at the foot
+of the notch, next to the target input register and east of channel 3,
+above the top of the pilot row at y = 86.16 um. The rule is amended to that
+place. No macro is overlapped, and the coefficient read from channel 3 to
+column 3 keeps its margin: its worst setup slack at SS, from the sign-off
+timing of the routed run, is given with the other path classes in the run
+record of run 09.
 
 The floorplan check confirms that the macros keep their rows, orientations
 and channels, that no two macros overlap, and that at least 20 um remain
