@@ -48,6 +48,7 @@ include flow/post.mk
 include flow/handoff.mk
 include checks/reports.mk
 include tests/xcheck/xcheck.mk
+include eco/eco.mk
 
 signoff-early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
