@@ -884,20 +884,29 @@ that mean.
 
 The mean arrival of the flops behind each clock gate must lie within 30 ps
 of the mean arrival of the ungated flops of the same clock at SS. The
-bound is derived from the means of levelling. A delay stage is about 24 ps
-at SS, so a gate can be put within half a stage, 12 ps, of the target on
-the placed design. The tree's wires are estimated at that point, and the
-routed and extracted tree shifted the gates' means by up to 18 ps against
-the estimate, so the bound is 12 + 18 = 30 ps. At 30 ps a path between a
-gated and an ungated flop pays at most the skew that a path between two
-ungated flops in neighbouring branches of the H-tree already pays, and 30
-ps is also the bound that the register-to-register budget of section 11.1
-can carry with the 40 ps of section 12 kept.
+ungated flops themselves arrive over a window of 45 ps before to 86 ps
+after their mean at SS (run 09), because the H-tree's leaves are not
+equally loaded. A gate within 30 ps of the mean keeps its flops well
+inside that window, so the gated branches add no skew that a path between
+two ungated flops does not already pay. The bound is also a little more
+than one delay stage (about 24 ps at SS), which is the step by which the
+flow can move a gate. A path between a gated and an ungated flop then
+pays at most 30 ps of skew, and with 5 % OCV on about 100 ps of chain that
+the two do not share, about 10 ps more.
 
 The bound is checked on the final layout with the sign-off parasitics at
 SS. The check reports the minimum, mean and maximum arrival of every sink
 group (ungated flops, the flops behind each gate, the macro clock pins and
 the port registers) and fails where a gate's mean lies outside the bound.
+
+Run 09 misses the bound. The flow levels the gates on the placed design,
+where clock wires are estimated with the RC of M5. After routing and
+extraction the ungated flops arrived 50 ps earlier than that estimate
+(435 ps against 485 ps), while the delay chains kept their delay. The 34
+gates with no chain or one stage lie within 24.3 ps of the mean, but 11 of
+the 16 gates with three or four stages lie 29.6 to 42.2 ps late. Levelling
+against a tree estimate calibrated to the extraction, or trimming the
+chains by Vt on the routed database, would close it. Neither has been run.
 
 10.3  Macro clock advance
 =========================
