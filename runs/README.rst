@@ -23,6 +23,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 06   2026-12-25  ae6fff6  GDS             +39.9     0         -2.0       0         0       \-        80,501
 07   2026-12-25  96ac0cb  GDS             +30.2     0         -8.1       0         0       \-        81,849
 08   2026-12-25  272db6e  GDS             +26.7     0         +4.4       0         0       \-        80,048
+09   2026-12-25  42f552b  GDS, sign-off   +43.9     0         +1.0       0         0       10,403    80,695
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -36,8 +37,12 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run07.rst``: renamed registers, drawn pins and vias, 20 um clock repeaters; the ECO stage's trials; sign-off
   checks that found a stale GDS and lost router patches.
 - ``run08.rst``: scan ends on ungated flops, leaf repeaters on their flops, two-step ECO; routed and streamed.
-- ``signoff_run06.rst`` and ``signoff_run08.rst``: the whole sign-off runs on runs 06 and 08.
-- ``worst_paths_run08.rst``: the worst setup path at SS and the worst hold path at FF of run 08.
+- ``run09.rst``: outline as constants, clk_main below the core's centre, clock gates levelled, macro buffers
+  between the straps; built from an empty build folder by ``make signoff``.
+- ``signoff_run06.rst``, ``signoff_run08.rst`` and ``signoff_run09.rst``: the whole sign-off runs on runs 06, 08
+  and 09.
+- ``worst_paths_run08.rst`` and ``worst_paths_run09.rst``: the worst setup path at SS and the worst hold path at
+  FF of runs 08 and 09.
 - ``mutants.rst``: coverage and mutants, and the tests that answered the survivors.
 
 Run 03 repeated run 02 on a later RTL (top level and pilot store) with the final stage scripts. Its cell counts and
