@@ -47,7 +47,13 @@ The findings, their severity and their fixes are listed in the table below.
        coefficient row and in a band above the pilot row that reaches
        the east edge, so the placer did not keep the band west of
        x = 150 um. No macro overlaps, and no check holds apply column 3
-       to its place.
+       to its place. The plan now puts column 3 where the placer puts
+       it, at the foot of the notch east of channel 3 (block
+       specification, section 9.3). Run 09: column 3's cells lie at
+       x = 178 to 255 um and y = 108 to 155 um, none over a macro, and
+       the coefficient read keeps +294.9 ps of setup at SS (+847.2 ps
+       from the macros to the capture registers, +859.6 ps on to the
+       column operands), with the sign-off parasitics.
    * - R2
      - The first sample of sub-band 5 is in the input register at edge 0.
        The macro latches address 5 at edge 1, the capture register holds
@@ -199,7 +205,10 @@ The findings, their severity and their fixes are listed in the table below.
        input (2,057 delay cells in all, 1,503 of them on scan inputs).
        Run 08: macros clocked 57 to 82 ps ahead at SS, 1,587 delay
        cells after the tree, and hold met at every corner by the
-       sign-off command after two Vt swaps of the ECO stage.
+       sign-off command after two Vt swaps of the ECO stage. Run 09:
+       macro pins 81.3 ps ahead of the flops' mean at SS and 48.1 ps at
+       FF with the sign-off parasitics, 1,627 delay cells, hold met
+       (+1.0 ps at FF).
    * - R13
      - The read address runs about 260 um from the input register to the
        address pins at the top of the channels, and the inversion write
@@ -213,6 +222,9 @@ The findings, their severity and their fixes are listed in the table below.
        check: both nets' M9 straps cross every channel, and both nets
        pass ``check_power_grid``. Sign-off ir check on runs 06, 07 and
        08: static drop within 2.5 % on both rails (runs/signoff_run08.rst).
+       Run 09, with each macro clock buffer between a VDD and a VSS
+       strap: 0.40 % on VDD and 0.56 % on VSS (run 08: 0.73 % and
+       1.47 %).
    * - S1
      - Calibration 1 completes and bank 1 is swapped in. Bank 0, now the
        shadow, still has its valid bit set, so a swap is pending again and
@@ -263,7 +275,7 @@ The findings, their severity and their fixes are listed in the table below.
 The results of the checks named above are listed below. The bench,
 coverage and mutant figures come from the sign-off command on the frozen
 RTL (commit f8fd408), and the layout figures from the whole sign-off run
-on flow run 08 (runs/signoff_run08.rst).
+on flow run 09 (runs/signoff_run09.rst).
 
 =====================================  ======================================
 Check                                  Result
@@ -275,11 +287,15 @@ Mutants caught, general                30 of 30
 Mutants caught, control                18 of 20
 Line coverage                          99.3 %
 Branch coverage                        97.1 %
-Floorplan check, run 08                Pass, 16 chains
-Setup and hold, run 08                 Met at SS, TT and FF in both modes
-Routing, LVS, IR drop, run 08          Pass
+Floorplan check, run 09                Pass, 16 chains
+Setup and hold, run 09                 Met at SS, TT and FF in both modes
+Routing, LVS, IR drop, run 09          Pass
+Clock balance, run 09                  Missed at SS, 11 of 50 gates over
+                                       30 ps (block specification,
+                                       section 10.2)
 =====================================  ======================================
 
 The two surviving control mutants are argued in runs/mutants.rst and count
-as misses. R1's placement rule is not held by any check, since the flow sets
-no regions and the apply cells spread east above the pilot row.
+as misses. R1's placement rule is held by no region or check. The plan was
+amended to the place that the placer chooses, and the coefficient read's
+margin there is shown by the path-class report of run 09.
