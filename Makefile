@@ -13,7 +13,8 @@ export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
         floorplan-check own-checks scan-flush slvt-share utilization handoff picture clean \
-        record test-function test-flow clock-balance path-classes
+        record test-function test-flow clock-balance path-classes \
+        banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance eco-own-checks
 
 all: place
 
@@ -79,6 +80,32 @@ picture: $(FLOW_BUILD)/6_final.odb
 own-checks: xcheck scan-flush slvt-share utilization floorplan-check clock-balance
 
 # ------------------------------------------------------------------
+# Own checks of the kit-update ECO
+# ------------------------------------------------------------------
+
+ECO_CONFIG := signoff/albion_ota_eco.toml
+ECO_REPORT_ARGS = REPORT_ODB=$(ECO_BUILD)/eco_final.odb REPORT_DIR=$(ECO_BUILD)/reports \
+                  SIGNOFF_PARASITICS=$(BUILD)/signoff/albion_ota_eco/parasitics
+
+banned-cells: $(ECO_BUILD)/eco_final.odb
+	$(PYTHON) checks/banned_cells.py $(ECO_BUILD)/eco_final.odb
+
+eco-slvt-share: $(ECO_BUILD)/eco_final.odb
+	$(PYTHON) checks/slvt_share.py $(ECO_BUILD)/eco_final.odb
+
+eco-scan-flush: $(ECO_BUILD)/eco_final.odb
+	$(PYTHON) checks/scan_flush.py --netlist $(ECO_BUILD)/eco_final.v --chains $(FLOW_BUILD)/scan_chains.json
+
+# The ECO changes cells of the netlist only, so the four-state check runs on its netlist.
+eco-xcheck: $(ECO_BUILD)/eco_final.odb
+	$(MAKE) xcheck-netlist NETLIST=$(abspath $(ECO_BUILD)/eco_final.v) BUILD=$(BUILD)/eco
+
+eco-clock-balance:
+	$(MAKE) clock-balance $(ECO_REPORT_ARGS)
+
+eco-own-checks: banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance
+
+# ------------------------------------------------------------------
 # Whole sign-off from a clean checkout to GDS
 # ------------------------------------------------------------------
 
@@ -90,7 +117,12 @@ signoff: gds
 	set -o pipefail; $(MAKE) -k own-checks 2>&1 | tee $(BUILD)/own_checks.log; echo $$? > $(BUILD)/own_checks.rc
 	grep -E '(PASS|FAIL)' $(BUILD)/own_checks.log > runs/own_checks.txt || true
 	$(MAKE) path-classes
-	test "$$(cat $(BUILD)/signoff.rc)" = 0 && test "$$(cat $(BUILD)/own_checks.rc)" = 0
+	$(MAKE) kit-eco-gds
+	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff_eco.log; echo $$? > $(BUILD)/signoff_eco.rc
+	set -o pipefail; $(MAKE) -k eco-own-checks 2>&1 | tee $(BUILD)/eco_own_checks.log; echo $$? > $(BUILD)/eco_own_checks.rc
+	grep -E '(PASS|FAIL)' $(BUILD)/eco_own_checks.log > runs/eco_own_checks.txt || true
+	$(MAKE) path-classes $(ECO_REPORT_ARGS)
+	for name in signoff own_checks signoff_eco eco_own_checks; do test "$$(cat $(BUILD)/$$name.rc)" = 0 || exit 1; done
 
 # After a change that moves the figures, a whole run with --record renews runs/signoff.csv, which is then committed.
 record: gds

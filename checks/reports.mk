@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/albion_ota/parasitics
+REPORT_ODB         ?= $(FLOW_BUILD)/6_final.odb
 REPORT_DIR         ?= $(FLOW_BUILD)/reports
 BALANCE_CORNER     ?= SS
 BALANCE_BOUND_PS   ?= 30
@@ -22,7 +23,7 @@ REPORT_OPENROAD = cd $(PROJECT_ROOT) && openroad -python -no_splash -exit -threa
 clock-balance:
 	mkdir -p $(REPORT_DIR)
 	$(REPORT_OPENROAD) checks/clock_balance.py \
-	    --odb $(FLOW_BUILD)/6_final.odb \
+	    --odb $(REPORT_ODB) \
 	    --spef $(SIGNOFF_PARASITICS)/$(BALANCE_CORNER).spef \
 	    --liberty $(call corner_libs,$(BALANCE_CORNER)) \
 	    --corner $(BALANCE_CORNER) \
@@ -32,7 +33,7 @@ clock-balance:
 path-classes:
 	mkdir -p $(REPORT_DIR)
 	$(REPORT_OPENROAD) checks/path_classes.py \
-	    --odb $(FLOW_BUILD)/6_final.odb \
+	    --odb $(REPORT_ODB) \
 	    --spef $(SIGNOFF_PARASITICS)/$(path_corner).spef \
 	    --liberty $(call corner_libs,$(path_corner)) \
 	    --corner $(path_corner) \
