@@ -12,7 +12,7 @@ NUM_CORES  ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
-        floorplan-check own-checks scan-flush slvt-share utilization handoff picture clean \
+        floorplan-check own-checks scan-flush slvt-share utilization handoff picture picture-eco clean \
         record test-function test-flow clock-balance path-classes \
         banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance eco-own-checks
 
@@ -72,9 +72,12 @@ slvt-share: $(FLOW_BUILD)/6_final.odb
 utilization: $(FLOW_BUILD)/2_1_floorplan.odb
 	$(PYTHON) checks/utilization.py $(FLOW_BUILD)/2_1_floorplan.odb
 
-# The routed picture in doc/img is generated from the final database
+# The routed pictures in doc/img are generated from the final and the ECO'd databases
 picture: $(FLOW_BUILD)/6_final.odb
 	openroad -python -no_splash -exit flow/picture.py $(FLOW_BUILD)/6_final.odb doc/img/albion_ota_routed.png
+
+picture-eco: $(ECO_BUILD)/eco_final.odb
+	openroad -python -no_splash -exit flow/picture.py $(ECO_BUILD)/eco_final.odb doc/img/albion_ota_eco.png
 
 # The clock balance is read from the sign-off command's parasitics, so it runs after the command.
 own-checks: xcheck scan-flush slvt-share utilization floorplan-check clock-balance
@@ -94,7 +97,8 @@ eco-slvt-share: $(ECO_BUILD)/eco_final.odb
 	$(PYTHON) checks/slvt_share.py $(ECO_BUILD)/eco_final.odb
 
 eco-scan-flush: $(ECO_BUILD)/eco_final.odb
-	$(PYTHON) checks/scan_flush.py --netlist $(ECO_BUILD)/eco_final.v --chains $(FLOW_BUILD)/scan_chains.json
+	$(PYTHON) checks/scan_flush.py --netlist $(ECO_BUILD)/eco_final.v --chains $(FLOW_BUILD)/scan_chains.json \
+	    --work $(ECO_BUILD)/scan_flush
 
 # The ECO changes cells of the netlist only, so the four-state check runs on its netlist.
 eco-xcheck: $(ECO_BUILD)/eco_final.odb
