@@ -105,8 +105,16 @@ earlier than estimated (435 ps against 485 ps) while the chains kept their delay
     clk_main, 11 of 50 gates outside 30 ps at SS
 
 The per-gate table is written to ``build/flow/reports/clock_balance_SS.rst``. The miss stands in signoff/pending.
-A fix would level the gates against a tree estimate calibrated to the extraction, or trim the chains by Vt on the
-routed database. Neither has been run.
+
+A trim of the chains by Vt on the routed database was tried on a copy of run 09's routed database, in the plan
+session of the hold ECO stage, and is not in the flow. It swapped a late gate's chain buffers from RVT to LVT
+and SLVT one at a time until the gate's flops came within 20 ps of the ungated mean, and took a swap back where
+the hold paths that the gate's flops launch fell below their start at FF. It brought 49 of the 50 gates within
+20 ps with 19 swaps and kept hold at +4.6 ps at FF. The capture gate of coefficient channel 3 stayed at +37.6 ps:
+its flop ``u_coef_store/coef_row3[16]`` launches the block's worst hold path at FF (-6.9 ps before the hold ECO),
+which only an inserted delay cell could lengthen further. Since the trim changes the frozen database that the
+kit-update ECO starts from, it was left for the next full run. Levelling against a tree estimate calibrated to
+the extraction would remove the cause instead.
 
 The worst setup path at SS (runs/worst_paths_run09.rst) lies inside the inversion lane, between two ungated flops
 clocked at 440 ps and 371 ps, so it pays 69 ps of skew from the ungated tree's own leaves, more than the 30 ps
