@@ -723,6 +723,46 @@ if {$step eq "route"} {
         if {$name ne ""} { dict set rerouted $name 1 }
     }
     close $handle
+
+    # The router can find a pin of an unchanged neighbour without an access point (DRT-1231) once the cells
+    # around it have moved. The make rule then lists that pin and runs this session again, and the signal nets of
+    # every cell within 2 um of the pin lose their wires and are routed again from their guides.
+    set access_file $eco_dir/eco_access.txt
+    if {[file exists $access_file]} {
+        set dbu    [$block getDbUnitsPerMicron]
+        set reach  [expr {2 * $dbu}]
+        set boxes  {}
+        set handle [open $access_file]
+        foreach pin [split [read $handle] "\n"] {
+            if {$pin eq ""} continue
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+        close $handle
+        set added 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isFiller]} continue
+            set box [$inst getBBox]
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+                    if {[dict exists $rerouted [$net getName]]} continue
+                    if {![llength [$net getGuides]]} continue
+                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                    dict set rerouted [$net getName] 1
+                    incr added
+                }
+                break
+            }
+        }
+        puts "eco: $added nets near pins without access routed again"
+    }
     set kept 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
