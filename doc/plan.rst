@@ -1029,8 +1029,35 @@ instance by an equivalent group of permitted cells, places and routes the
 changes incrementally, and repairs timing under the new layer RC and
 extraction rules. It is signed off by ``signoff/albion_ota_eco.toml`` under
 the same limits, with a ``[frozen]`` table that compares it with the
-signed-off layout. The flow's stock list of cells not to use already
-excludes the cells below x1, so most of the ECO is expected to be adders.
+signed-off layout. The flow's own list of cells not to use already
+excludes the cells below x1, so the banned instances are the majority
+cells that synthesis maps the adders to (3,227 in run 09, all MAJx2 but
+one MAJx3) and the one-site SLVT fillers (5,253).
+
+A trial of the ECO on the database of run 08 measured what the update
+takes, with full extraction before and after the capacitance rise. The
+rise alone took the losses listed below from the worst setup slack of
+each path class at SS.
+
+=============================  ==================  ==================  ======
+Class                          Kit's rules         Updated rules       Loss
+=============================  ==================  ==================  ======
+Inversion control              +26.7 ps            -2.9 ps             29.6
+Inversion lane multipliers     +46.9 ps            +36.0 ps            10.9
+Pilot accumulation             +84.9 ps            +51.9 ps            33.0
+Apply datapath                 +142.9 ps           +119.9 ps           23.0
+Link ports                     +157.0 ps           +147.5 ps           9.5
+=============================  ==================  ==================  ======
+
+The largest loss, 33 ps, lies within the 40 ps kept, so the figure of
+40 ps stands. The replacements cost more before repair. An AO222x2 of the
+cell's own Vt in place of every majority cell cost 125 ps on the
+inversion lane's ripple carries (global-route estimate), and with the
+replacements on missing paths moved to SLVT or split into an OR2x2 and an
+AO22x2 the cost fell to 22 ps, which the ECO's own setup repair then
+recovered. The trial's detailed route did not fit the memory left to it,
+so no routed figure of the trial exists. The ECO on run 09 is recorded in
+its own run record.
 
 ----------------------------------------------------------------------
 13  Figures set at the first synthesis
