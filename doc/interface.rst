@@ -517,20 +517,21 @@ below.
 
 ``make handoff`` writes the views of a signed-off block to
 ``build/handoff``. It reads a final database and the output of the
-sign-off command on that database, and rebuilds neither, so the flow and
-the sign-off command must have run first. Each source is named by a make
-variable, as listed in the table below. A block after the ECO is handed off
-by setting the variables to the ECO's database and to the sign-off of the
-ECO configuration.
+sign-off command on that database, and rebuilds neither, so the flow, the
+kit-update ECO and the sign-off command must have run first. The views are
+handed over from the ECO's database and the sign-off of the ECO
+configuration. Each source is named by a make variable, as listed in the
+table below, and the frozen block's views can be written by setting the
+variables to the flow's final database and its sign-off output.
 
 ====================  ======================================  ========================================
 Variable              Source                                  Default
 ====================  ======================================  ========================================
-``HANDOFF_ODB``       Final database                          ``build/flow/6_final.odb``
-``HANDOFF_V``         Final netlist                           ``build/flow/6_final.v``
-``HANDOFF_GDS``       Final layout                            ``build/flow/6_final.gds``
-``HANDOFF_REPORTS``   Output folder of the sign-off command   ``build/signoff/albion_ota``
-``HANDOFF_SPEF_DIR``  Sign-off parasitics ``SS.spef``,        ``build/signoff/albion_ota/parasitics``
+``HANDOFF_ODB``       Final database                          ``build/eco/eco_final.odb``
+``HANDOFF_V``         Final netlist                           ``build/eco/eco_final.v``
+``HANDOFF_GDS``       Final layout                            ``build/eco/eco_final.gds``
+``HANDOFF_REPORTS``   Output folder of the sign-off command   ``build/signoff/albion_ota_eco``
+``HANDOFF_SPEF_DIR``  Sign-off parasitics ``SS.spef``,        ``build/signoff/albion_ota_eco/parasitics``
                       ``TT.spef`` and ``FF.spef``
 ``HANDOFF_DIR``       Folder of the views                     ``build/handoff``
 ====================  ======================================  ========================================
