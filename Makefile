@@ -12,7 +12,7 @@ NUM_CORES  ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
-        floorplan-check own-checks scan-flush slvt-share utilization handoff picture picture-eco clean \
+        floorplan-check own-checks scan-flush slvt-share utilization handoff picture picture-eco clean record-eco release \
         record test-function test-flow clock-balance path-classes \
         banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance eco-own-checks
 
@@ -131,6 +131,13 @@ signoff: gds
 # After a change that moves the figures, a whole run with --record renews runs/signoff.csv, which is then committed.
 record: gds
 	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff_record.log
+
+record-eco: kit-eco-gds
+	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff_eco_record.log
+
+# The release bars of the ECO'd block, which is the one handed over
+release: kit-eco-gds
+	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) --release 2>&1 | tee $(BUILD)/signoff_release.log
 
 # ------------------------------------------------------------------
 # Test command of the README and CI
