@@ -11,10 +11,10 @@ the block. The behaviour at the ports is given in the interface
 specification.
 
 The block is one flat level, ``albion_ota``, on ASAP7 with 13
-fakeram_256x128 macros and 80,048 instances in the routed database of
-run 08. It is delivered as the views listed in the interface specification,
-section 9. The baseband chip places two copies, one per
-carrier, and must give each of them the following:
+fakeram_256x128 macros, 73,648 standard cells and 7,047 tap cells in the
+routed database of run 09. It is delivered as the views listed in the
+interface specification, section 9. The baseband chip places two copies,
+one per carrier, and must give each of them the following:
 
 - a site of the L outline of section 1, whose notch holds the corner of
   the fading-channel block,
@@ -27,8 +27,13 @@ carrier, and must give each of them the following:
 
 Coordinates are given in um from the south-west corner of the die of a
 copy in orientation R0, as the flow reports them. Measured figures name
-the run that made them, and run 08 is the run from which the hand-off
-views were written.
+the run that made them. Run 09 is the frozen block. The hand-off views
+are written from the database of the kit-update ECO (block specification,
+section 12), which starts from the database of run 09. The sign-off of
+the ECO requires its ports, pin shapes and order, outline, clock tree and
+M8 and M9 layers to match those of run 09, so the outline, pins and
+straps given here apply to the views. The timing, power and drop of the
+ECO's database are given in its own run record.
 
 ----------------------------------------------------------------------
 1  Outline
@@ -77,42 +82,41 @@ Group                                  Pins  Edge                    Layers  Fir
 ``tgt_*``                              35    Notch inner edge,       M4, M6  124.040  156.680  0.96 um
                                              x = 225.072
 ``ifft_*``                             35    West, x = 0             M4, M6  74.384   107.024  0.96 um
-``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North, y = 200.544      M5      21.276   33.564   0.096 um
-``plt_*``                              35    South, y = 0            M5      168.156  197.340  0.384 um
-``scan_*``, ``rst_main_n``             34    South, y = 0            M5      41.868   107.148  0.96 um
-``clk_main``                           1     South, y = 0            M5      152.220  -        -
+``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North, y = 200.544      M5      20.508   32.796   0.096 um
+``plt_*``                              35    South, y = 0            M5      170.844  197.340  0.384 um
+``scan_*``, ``rst_main_n``             34    South, y = 0            M5      41.868   106.188  0.96 um
+``clk_main``                           1     South, y = 0            M5      151.260  -        -
 =====================================  ====  ======================  ======  =======  =======  =========
 
-Pins on the north and south edges step over the M9 straps, so the pitch
-widens where a strap stands. The register group widens to 2.688 um after
-``reg_wdata[13]`` and ``reg_rdata[6]``. The pilot group widens to
-3.072 um after ``plt_ready``, ``plt_data[4]``, ``plt_data[10]``,
-``plt_data[16]``, ``plt_data[22]`` and ``plt_data[28]``.
+Pins on the north and south edges keep clear of the M9 straps. The centre
+line of each stands at least 0.5 um from either edge of a strap, so the
+pitch widens where a strap stands. The register group widens to
+2.688 um after ``reg_wdata[13]`` and ``reg_rdata[6]``. The pilot group
+widens to 3.072 um after ``plt_data[2]``, ``plt_data[8]``,
+``plt_data[14]``, ``plt_data[20]`` and ``plt_data[26]``.
 
-These positions are set by the floorplan and no longer depend on the
-netlist. The abstract of run 08 holds them for every group except two.
-There ``clk_main`` stands at x = 73.548, between ``scan_in[15]`` and
-``rst_main_n``, and the pins from ``rst_main_n`` to ``scan_out[15]`` lie
-between x = 76.428 and 108.108. The scan and reset pins are therefore
-listed below in full, as runs of pins at the 0.96 um pitch.
+These positions are set by the floorplan and were read from the routed
+database of run 09. The scan and reset group widens to 2.88 um or
+3.84 um in 13 places, so it is listed below in full, as runs of pins at
+the 0.96 um pitch.
 
 ==================================================  ========  ========
 Pins                                                First x   Last x
 ==================================================  ========  ========
 ``scan_en``, ``scan_in[0]``                         41.868    42.828
-``scan_in[1]`` to ``scan_in[3]``                    46.668    48.588
-``scan_in[4]`` to ``scan_in[6]``                    51.468    53.388
-``scan_in[7]`` to ``scan_in[9]``                    56.268    58.188
-``scan_in[10]``, ``scan_in[11]``                    62.028    62.988
-``scan_in[12]``, ``scan_in[13]``                    66.828    67.788
-``scan_in[14]``, ``scan_in[15]``, ``rst_main_n``    71.628    73.548
-``scan_out[0]`` to ``scan_out[2]``                  76.428    78.348
-``scan_out[3]``, ``scan_out[4]``                    82.188    83.148
-``scan_out[5]``, ``scan_out[6]``                    86.988    87.948
-``scan_out[7]``, ``scan_out[8]``                    91.788    92.748
-``scan_out[9]`` to ``scan_out[11]``                 96.588    98.508
-``scan_out[12]`` to ``scan_out[14]``                101.388   103.308
-``scan_out[15]``                                    107.148   107.148
+``scan_in[1]`` to ``scan_in[3]``                    45.708    47.628
+``scan_in[4]`` to ``scan_in[6]``                    50.508    52.428
+``scan_in[7]``, ``scan_in[8]``                      56.268    57.228
+``scan_in[9]``, ``scan_in[10]``                     61.068    62.028
+``scan_in[11]`` to ``scan_in[13]``                  65.868    67.788
+``scan_in[14]``, ``scan_in[15]``, ``rst_main_n``    70.668    72.588
+``scan_out[0]`` to ``scan_out[2]``                  75.468    77.388
+``scan_out[3]``, ``scan_out[4]``                    81.228    82.188
+``scan_out[5]``, ``scan_out[6]``                    86.028    86.988
+``scan_out[7]`` to ``scan_out[9]``                  90.828    92.748
+``scan_out[10]`` to ``scan_out[12]``                95.628    97.548
+``scan_out[13]``, ``scan_out[14]``                  101.388   102.348
+``scan_out[15]``                                    106.188   106.188
 ==================================================  ========  ========
 
 2.2  Pin order
@@ -149,8 +153,8 @@ Group                                  Order from first to last
 3.1  Supply straps
 ==================
 
-The block has one supply pair, VDD and VSS, at 0.7 V at TT. The supply
-pins are the vertical M9 straps. Horizontal M8 straps inside the block
+The block has one supply pair, VDD and VSS, at 0.7 V at TT. The chip
+feeds the vertical M9 straps. Horizontal M8 straps inside the block
 join them, and stacked vias take both down to the follow-pin rails on M1
 and M2 and to the macros' M4 supply pins. The layers of the grid are
 listed below, with n counting from 0.
@@ -162,9 +166,9 @@ M9      VSS    V    1.6 um   10.0 um    Centred at x = 4.16 + 10 n,      30 pins
                                         n = 0 to 29
 M9      VDD    V    1.6 um   10.0 um    Centred at x = 9.16 + 10 n,      29 pins
                                         n = 0 to 28
-M8      VDD    H    0.32 um  About 10   On the VDD rail nearest          Inside
+M8      VDD    H    0.32 um  About 10   On the VDD rail nearest          70 pins
                              um         y = 2.5 + 10 n
-M8      VSS    H    0.32 um  About 10   On the VSS rail nearest          Inside
+M8      VSS    H    0.32 um  About 10   On the VSS rail nearest          72 pins
                              um         y = 7.5 + 10 n
 M1, M2  Both   H    0.018    0.54 um    Follow-pin rails on every row    Inside
                     um                  edge
@@ -176,7 +180,8 @@ y = 2.1 to 198.2 in the west leg. The 15 straps east of x = 223 stop at
 y = 121.04, 1 um below the notch. The M8 straps stop 1 um short of the
 macros, so across the macro rows they run only in the channels between
 the macro pairs, and the M9 straps feed the macros directly. The M8
-straps are not pins, and the abstract shows them only as obstruction.
+straps of each net lie on 20 rows, in 70 pieces for VDD and 72 for VSS.
+Every strap on M8 and M9 is a pin of its net in the abstract.
 
 3.2  Supply feed
 ================
@@ -200,13 +205,13 @@ parasitics of the layout, is listed below by group.
 ==================================  ==========  ==================
 Group                               Power       Run
 ==================================  ==========  ==================
-Sequential cells                    9.35 mW     sign-off on run 08
-Combinational cells                 8.79 mW     sign-off on run 08
-Clock tree                          5.57 mW     sign-off on run 08
-Macros                              70.79 mW    sign-off on run 08
-Total                               94.50 mW    sign-off on run 08
-Leakage, included above             1.88 mW     sign-off on run 08
-Two copies                          189.0 mW    sign-off on run 08
+Sequential cells                    9.34 mW     sign-off on run 09
+Combinational cells                 8.77 mW     sign-off on run 09
+Clock tree                          5.70 mW     sign-off on run 09
+Macros                              70.79 mW    sign-off on run 09
+Total                               94.60 mW    sign-off on run 09
+Leakage, included above             1.88 mW     sign-off on run 09
+Two copies                          189.2 mW    sign-off on run 09
 ==================================  ==========  ==================
 
 The sign-off configuration adds 3 mW to each macro on top of the power in
@@ -214,18 +219,21 @@ the macro's Liberty, so 39.0 mW of the macro figure is that allowance.
 Glitch power is not counted.
 
 The specification limits the static drop to 2.5 % of the supply on each
-rail, for the block and the chip together. The block's own share, at the
-power above and with every strap held at its supply, is listed below. The
-chip's share is what remains of the limit.
+rail, for the block and the chip together. The block's own share in
+run 09, at the power above and with every M9 strap held at its supply, is
+listed below. The chip's share is what remains of the limit.
 
-=====  ===============  ==================  ======================  ==================  ==================
-Rail   Limit            Block               Worst point in block    Left for the chip   Run
-=====  ===============  ==================  ======================  ==================  ==================
-VDD    2.5 % (17.5 mV)  0.725 % (5.07 mV)   ``clkbuf_macro_3`` at   1.775 % (12.43 mV)  sign-off on run 08
-                                            (165.402, 197.910)
-VSS    2.5 % (17.5 mV)  1.475 % (10.32 mV)  ``clkbuf_macro_5`` at   1.025 % (7.18 mV)   sign-off on run 08
-                                            (265.518, 85.860)
-=====  ===============  ==================  ======================  ==================  ==================
+=====  ===============  =================  ==================================  ==================  ==================
+Rail   Limit            Block              Worst point in block                Left for the chip   Run
+=====  ===============  =================  ==================================  ==================  ==================
+VDD    2.5 % (17.5 mV)  0.40 % (2.81 mV)   ``clkbuf_macro_3`` at               2.10 % (14.69 mV)   sign-off on run 09
+                                           (172.098, 197.910)
+VSS    2.5 % (17.5 mV)  0.56 % (3.89 mV)   ``clkbuf_6_28__f_clk_main_regs``    1.94 % (13.61 mV)   sign-off on run 09
+                                           at (81.702, 157.680)
+=====  ===============  =================  ==================================  ==================  ==================
+
+The power and drop of the hand-off views come from the database of the
+kit-update ECO and are given in its run record.
 
 ----------------------------------------------------------------------
 4  Routing over the block
@@ -233,43 +241,38 @@ VSS    2.5 % (17.5 mV)  1.475 % (10.32 mV)  ``clkbuf_macro_5`` at   1.025 % (7.1
 
 Inside the block, signals are routed on M2 to M7, and the supplies use
 M1, M2, M8 and M9. The sign-off configuration holds signals to M7 and
-supplies to M9, and the routing check of run 08 found no net above
+supplies to M9, and the routing check of run 09 found no net above
 either. The use of each layer is listed below.
 
 ======  =============================================  ====================
-Layer   Use in the block                               Signal wire, run 08
+Layer   Use in the block                               Signal wire, run 09
 ======  =============================================  ====================
 M1      Follow-pin rails                               None
-M2      Follow-pin rails, signals                      150,317 um
-M3      Signals                                        173,180 um
-M4      Signals, macro pins, pins on the vertical      87,580 um
+M2      Follow-pin rails, signals                      151,530 um
+M3      Signals                                        176,000 um
+M4      Signals, macro pins, pins on the vertical      86,200 um
         edges
-M5      Signals, pins on the north and south edges     25,466 um
-M6      Signals, pins on the vertical edges            50,796 um
-M7      Signals                                        1,621 um
-M8      Horizontal supply straps                       None
-M9      Vertical supply straps, the supply pins        None
+M5      Signals, pins on the north and south edges     23,015 um
+M6      Signals, pins on the vertical edges            52,984 um
+M7      Signals                                        1,077 um
+M8      Horizontal supply straps, supply pins          None
+M9      Vertical supply straps, supply pins            None
 Pad     Nothing                                        None
 ======  =============================================  ====================
 
-The abstract of run 08 obstructs every layer from M1 to Pad over the
-whole bounding box, the notch included. As delivered, it lets the chip
-route nothing over the block and place nothing in the notch, and it also
-covers the M9 straps that the chip must feed from above.
+The abstract has the L outline and obstructs nothing outside the L
+(interface specification, section 9.1). M1 to M7 are obstructed over the
+whole L. M8 also carries the via-stack pads of the rails between its
+straps, so it is obstructed over the L except on the straps, which are
+pins. M9 carries the straps and nothing else and has no obstruction. The chip can therefore use the following:
 
-The layout itself leaves the following free:
-
-- M8 between the straps, which are 0.32 um wide and about 5 um apart,
-  and over the macros, where the straps stop 1 um short,
 - M9 between the straps, 3.4 um between neighbours,
 - Pad over the whole block,
 - every layer in the notch, which holds nothing of the block.
 
-Using them needs an abstract that obstructs only what is drawn and has
-the L outline, and that abstract has not been written. Pins are reached
-from outside the die on their own layer. No keep-out outside the die has
-been derived for the block. Its edge rails and their via stacks stay
-within the 2.16 um ring between core and die.
+Pins are reached from outside the die on their own layer. No keep-out
+outside the die has been derived for the block. Its edge rails and their
+via stacks stay within the 2.16 um ring between core and die.
 
 ----------------------------------------------------------------------
 5  Second instance
@@ -286,14 +289,14 @@ each orientation gives are listed below.
 Orient   Notch       Target pins            IFFT   Register  Pilot, scan and      ``clk_main`` at
                                                    port      ``rst_main_n``
 =======  ==========  =====================  =====  ========  ===================  ======================
-R0       North-east  x = 225.072, facing E  West   North     South                (152.220, 0)
-MY       North-west  x = 73.602, facing W   East   North     South                (146.454, 0)
-MX       South-east  x = 225.072, facing E  West   South     North                (152.220, 200.544)
-R180     South-west  x = 73.602, facing W   East   South     North                (146.454, 200.544)
+R0       North-east  x = 225.072, facing E  West   North     South                (151.260, 0)
+MY       North-west  x = 73.602, facing W   East   North     South                (147.414, 0)
+MX       South-east  x = 225.072, facing E  West   South     North                (151.260, 200.544)
+R180     South-west  x = 73.602, facing W   East   South     North                (147.414, 200.544)
 =======  ==========  =====================  =====  ========  ===================  ======================
 
 MY reverses the order of the north and south groups along x, so
-``clk_reg`` stands at x = 277.398 and ``reg_rdata[31]`` at 265.110. MX
+``clk_reg`` stands at x = 278.166 and ``reg_rdata[31]`` at 265.878. MX
 reverses the order of the vertical groups along y, so ``tgt_valid``
 stands at y = 76.504 and ``tgt_data[31]`` at 43.864, and the IFFT group
 runs from y = 126.160 down to 93.520. R180 does both. No pin changes its
@@ -356,8 +359,8 @@ The block has two clocks and no generated clock. They are listed below.
 Clock          Pin                           Functional  Shift  Setup        Hold
                                                                 uncertainty  uncertainty
 =============  ============================  ==========  =====  ===========  ===========
-``clk_main``   South edge, x = 152.220, M5   1.16257 ns  10 ns  35 ps        8 ps
-``clk_reg``    North edge, x = 21.276, M5    10 ns       10 ns  35 ps        8 ps
+``clk_main``   South edge, x = 151.260, M5   1.16257 ns  10 ns  35 ps        8 ps
+``clk_reg``    North edge, x = 20.508, M5    10 ns       10 ns  35 ps        8 ps
 =============  ============================  ==========  =====  ===========  ===========
 
 ``clk_main`` runs at 860.16 MHz and ``clk_reg`` at 100 MHz, asynchronous
@@ -370,28 +373,31 @@ sign-off drives each clock pin with a BUFx2_ASAP7_75t_R.
 ====================
 
 The port budgets of section 8 are counted from the mean clock arrival at
-the block's registers, with the macros left out. The chip sees each clock
-pin as a sink with that insertion delay, so its tree must reach the pin
-earlier than its own link registers by the same amount. The timing
-models (interface specification, section 9) give the shortest and the
-longest clock-tree path for the chip's own balancing. The clock figures
-are listed below.
+the block's registers, with the macros and clock gates left out and each
+register taken midway between its early and late arrival. The chip sees
+each clock pin as a sink with that insertion delay, so its tree must
+reach the pin earlier than its own link registers by the same amount.
+The timing models (interface specification, section 9) give the shortest
+and the longest clock-tree path for the chip's own balancing. The clock
+figures are listed below. The tree paths and pin capacitances are those
+of timing models written from the database of run 09 as the hand-off
+writes them. The macro advance is from the clock-balance reports of
+run 09, and the other figures are from the sign-off on run 09.
 
 =================================================  ==========  ==========  ==========
-Figure, run 08                                     SS          TT          FF
+Figure, run 09                                     SS          TT          FF
 =================================================  ==========  ==========  ==========
-``clk_main``, mean arrival at the registers        451.8 ps    335.6 ps    270.2 ps
-``clk_main``, tree paths in the timing models,     349.2 to    262.7 to    213.0 to
-rising edge                                        532.1 ps    389.4 ps    310.1 ps
-``clk_main``, pin capacitance                      2.42 fF     2.52 fF     2.67 fF
-``clk_main``, port-register skew (limit 58.1 ps)   53.2 ps     39.1 ps     31.2 ps
-``clk_reg``, mean arrival at the registers         68.3 ps     49.9 ps     39.4 ps
-``clk_reg``, tree paths in the timing models,      52.5 to     39.5 to     32.2 to
-rising edge                                        57.8 ps     43.5 ps     35.5 ps
-``clk_reg``, pin capacitance                       2.18 fF     2.27 fF     2.41 fF
-``clk_reg``, port-register skew                    0.9 ps      0.8 ps      0.8 ps
-Macro clocks ahead of the flops                    57 to       -           -
-                                                   82 ps
+``clk_main``, mean arrival at the registers        412.3 ps    306.2 ps    246.2 ps
+``clk_main``, tree paths in the timing models,     288.6 to    219.5 to    180.4 to
+rising edge                                        480.6 ps    359.2 ps    290.7 ps
+``clk_main``, pin capacitance                      2.83 fF     2.88 fF     2.95 fF
+``clk_main``, port-register skew (limit 58.1 ps)   46.3 ps     34.9 ps     28.3 ps
+``clk_reg``, mean arrival at the registers         69.3 ps     51.1 ps     40.7 ps
+``clk_reg``, tree paths in the timing models,      51.8 to     38.9 to     31.4 to
+rising edge                                        59.1 ps     45.2 ps     37.3 ps
+``clk_reg``, pin capacitance                       2.17 fF     2.26 fF     2.40 fF
+``clk_reg``, port-register skew                    2.5 ps      2.6 ps      2.7 ps
+Macro clocks ahead of the ungated flops, mean      81.3 ps     -           48.1 ps
 =================================================  ==========  ==========  ==========
 
 The port-register skew is the largest distance of a port register's
@@ -401,9 +407,18 @@ with their arrival advanced, to give the macros the hold they need at
 their inputs (block specification, section 10). The advance is internal
 and asks nothing of the chip.
 
-Run 08 had ``clk_main`` at x = 73.548. The pin now enters below the
-centre of the core, where the tree's root stands, so every ``clk_main``
-figure above will change with the next run.
+The macro advance is the mean arrival of the 13 macro clock pins less
+that of the ungated flops. The clock-balance reports were written at SS
+and FF only. They take the late arrival at each clock pin and put the
+ungated ``clk_main`` flops at 435.2 ps at SS and 260.7 ps at FF, so their
+arrivals differ from the mean arrival in the table.
+
+``clk_main`` enters below the centre of the core, where the tree's root
+stands. In run 09 the trunk from the pin to the first tree buffer passes
+three repeaters and reaches that buffer at 104 ps at SS. Run 08, with the
+pin at x = 73.548, needed six repeaters and 157 ps. The clock figures of
+the hand-off views come from the database of the kit-update ECO and are
+given in its run record.
 
 ----------------------------------------------------------------------
 7  Resets
@@ -417,8 +432,8 @@ domain's reset pin through two flops.
 ==============  ============================  ========  ===========  ===============  ================
 Reset           Pin                           Domain    Minimum low  clk_reg cycles   clk_main cycles
 ==============  ============================  ========  ===========  ===============  ================
-``rst_main_n``  South edge, x = 73.548, M5    clk_main  40 ns        4                35
-``rst_reg_n``   North edge, x = 21.372, M5    clk_reg   40 ns        4                35
+``rst_main_n``  South edge, x = 72.588, M5    clk_main  40 ns        4                35
+``rst_reg_n``   North edge, x = 20.604, M5    clk_reg   40 ns        4                35
 ==============  ============================  ========  ===========  ===============  ================
 
 Both clocks must run while a reset is low, because the minimum length
@@ -471,9 +486,12 @@ after the register. The time left inside the block for each link is
 derived in the block specification, section 11.3.
 
 The timing models are written without a driver on the inputs, so that
-the chip's own driver is not counted twice. The hand-off constraints find
-the register nearest the mean arrival with a procedure of the sign-off
-command, so they can be read only in a session that loads it.
+the chip's own driver is not counted twice. The hand-off constraints
+stand alone. Each port budget in them refers to the clock pin of the
+register nearest the mean clock arrival at TT, resolved when the file is
+written, so the file is read without the sign-off command (interface
+specification, section 9.2). Its times are in ps, and it keeps the
+driving cell and the load of sign-off.
 
 ----------------------------------------------------------------------
 9  Scan and shift mode
@@ -498,29 +516,31 @@ Lockup latches             DLLx1, where a chain passes from one clock tree to
                            the other
 =========================  ====================================================
 
-The chains of run 08 are listed below. Every flop passes the shifted bit
+The chains of run 09 are listed below. Every flop passes the shifted bit
 through its inverting output, so a chain of odd length delivers its data
 inverted at ``scan_out``.
 
 ==============================  ===============  ==============  ==========  ======
 Chains                          Flops            Lockup latches  Output      Run
 ==============================  ===============  ==============  ==========  ======
-0, 3, 7                         635 each         None            Inverted    run 08
-2                               634, of which    2               True        run 08
+0, 3, 7                         635 each         None            Inverted    run 09
+2                               634, of which    2               True        run 09
                                 79 on clk_reg
-1, 4 to 6, 8 to 15              634 each         None            True        run 08
-All                             10,147           2               -           run 08
+1, 4 to 6, 8 to 15              634 each         None            True        run 09
+All                             10,147           2               -           run 09
 ==============================  ===============  ==============  ==========  ======
 
-The shift-mode figures of run 08 are listed below.
+The shift-mode figures of run 09 are listed below. The shift timing of
+the hand-off views comes from the database of the kit-update ECO and is
+given in its run record.
 
 ================================================  =============  ==================
 Figure                                            Value          Run
 ================================================  =============  ==================
-Flush of all 16 chains                            Passes over    run 08
+Flush of all 16 chains                            Passes over    run 09
                                                   731 cycles
-Worst setup slack in the shift mode, SS           +444.4 ps      sign-off on run 08
-Worst hold slack in the shift mode, FF            +6.5 ps        sign-off on run 08
+Worst setup slack in the shift mode, SS           +462.2 ps      sign-off on run 09
+Worst hold slack in the shift mode, FF            +1.0 ps        sign-off on run 09
 ================================================  =============  ==================
 
 The timing models describe the functional mode only. The shift mode is
@@ -558,23 +578,29 @@ DRC and LVS over the macros                  The macro's abstract. The layout ho
 10.2  Not measured
 ==================
 
-The figures listed below have not been measured or have not been
-written yet.
+The figures listed below were open before run 09. The state of each is
+given in the table.
 
 ===========================================  =====================================================
 Figure                                       State
 ===========================================  =====================================================
-``clk_main`` insertion delay and skew with   Not measured. Run 08 had the pin at x = 73.548.
-the pin at x = 152.220
-Static drop with the pin at x = 152.220      Not measured
-Abstract with ``clk_main`` at x = 152.220    Not written
-Abstract with the L outline and              Not written. The abstract of run 08 obstructs the
-obstruction on drawn shapes only             bounding box on every layer (section 4).
+``clk_main`` insertion delay and skew with   Measured in run 09 (section 6.2)
+the pin at x = 151.260
+Static drop with the pin at x = 151.260      Measured in run 09 (section 3.3)
+Abstract with ``clk_main`` at x = 151.260    Written from the final database, so every pin stands
+                                             where the floorplan placed it. The abstract written
+                                             from the database of run 09 passes the hand-off's
+                                             read-back check.
+Abstract with the L outline                  Written. M1 to M8 are obstructed within the L only,
+                                             the notch is free and every M8 and M9 strap is a
+                                             pin (section 4).
+Timing, power and drop of the database       Given in the ECO's run record, not in these notes
+after the kit-update ECO
 Dynamic drop and current density             Not analysed
 Slew limit at the clock and reset pins       Not set. Sign-off assumes a BUFx2_ASAP7_75t_R driver.
 Keep-out for the chip outside the die        Not derived
 DRC of the whole die                         The deck ran on 126 of the die's 630 windows in
-                                             run 08
+                                             run 09
 LVS with device extraction                   Not run. The kit has no LVS deck, so the layout's
                                              wires were traced to the cells' pins.
 ===========================================  =====================================================

@@ -792,13 +792,13 @@ Group                                  Pins  Place
 ``tgt_*``                              35    Notch inner edge (x = 225.07),
                                              y = 124.0 to 156.7
 ``ifft_*``                             35    West edge, y = 74.4 to 107.0
-``plt_*``                              35    South edge, x = 168.2 to 197.3, from the
+``plt_*``                              35    South edge, x = 170.8 to 197.3, from the
                                              mouth of pilot channel A
-``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, x = 21.3 to 33.6, mouth of
+``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, x = 20.5 to 32.8, mouth of
                                              channel 0
-``rst_main_n``, ``scan_*``             34    South edge, x = 41.9 to 107.1, the reset
+``rst_main_n``, ``scan_*``             34    South edge, x = 41.9 to 106.2, the reset
                                              between the scan inputs and outputs
-``clk_main``                           1     South edge, x = 152.2, below the centre
+``clk_main``                           1     South edge, x = 151.3, below the centre
                                              of the core (section 10)
 =====================================  ====  =========================================
 
@@ -855,7 +855,7 @@ widths and pitches.
 10.1  Structure
 ===============
 
-``clk_main`` enters on the south edge at x = 152.2 um, below the centre of
+``clk_main`` enters on the south edge at x = 151.3 um, below the centre of
 the core, where the tree builder puts the root of the register tree
 (143, 96 um in run 08). The trunk from the pin to the root is therefore
 about 96 um long. In runs 01 to 08 the pin stood at x = 73.5 um, the trunk

@@ -11,7 +11,7 @@ register-file gates 28 to 34 ps late (section 3), so the run was stopped in deta
 since the earlier stages' inputs had not changed. The changes against run 08 are:
 
 - The outline is set as constants (plan, section 9.1), so the die is run 08's, 298.674 by 200.544 um.
-- ``clk_main`` enters on the south edge at x = 152.2 um, below the tree's root, not at x = 73.5 um.
+- ``clk_main`` enters on the south edge at x = 151.3 um, below the tree's root, not at x = 73.5 um.
 - The clock gates are levelled with the ungated flops by delay chains after the tree (plan, section 10.1).
 - Each macro clock buffer stands midway between a VDD and a VSS strap.
 - Setup repair aims 40 ps above zero after the tree and 30 ps at global route, in place of 15 ps.
