@@ -1056,8 +1056,14 @@ inversion lane's ripple carries (global-route estimate), and with the
 replacements on missing paths moved to SLVT or split into an OR2x2 and an
 AO22x2 the cost fell to 22 ps, which the ECO's own setup repair then
 recovered. The trial's detailed route did not fit the memory left to it,
-so no routed figure of the trial exists. The ECO on run 09 is recorded in
-its own run record.
+so no routed figure of the trial exists.
+
+On run 09, whose setup slack at SS is +43.9 ps, the capacitance rise alone
+took 12.4 ps from the worst path (the inversion lane, +43.9 to +31.5 ps),
+13.1 ps from the inversion control, 30.6 ps from the pilot accumulation and
+14.4 ps from the link ports, again with full extraction. After the
+replacements and the ECO's repair the global-route estimate was +5.5 ps.
+The ECO on run 09 is recorded in its own run record.
 
 ----------------------------------------------------------------------
 13  Figures set at the first synthesis
