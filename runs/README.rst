@@ -39,6 +39,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run08.rst``: scan ends on ungated flops, leaf repeaters on their flops, two-step ECO; routed and streamed.
 - ``run09.rst``: outline as constants, clk_main below the core's centre, clock gates levelled, macro buffers
   between the straps; built from an empty build folder by ``make signoff``.
+- ``eco_run09.rst``: the kit-update ECO on run 09, up to its detailed route, which did not converge.
 - ``signoff_run06.rst``, ``signoff_run08.rst`` and ``signoff_run09.rst``: the whole sign-off runs on runs 06, 08
   and 09.
 - ``worst_paths_run08.rst`` and ``worst_paths_run09.rst``: the worst setup path at SS and the worst hold path at
