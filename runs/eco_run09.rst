@@ -108,7 +108,13 @@ Attempt  Nets routed                                 Outcome
 
 The main flow's route of run 09 fell from 16,454 violations to 0 over 49 passes, and its later passes took under a
 minute each. The ECO's third attempt spent three to ten minutes a pass and stood at 542 violations from its ninth
-pass on when this record was written. The types of those violations were not read.
+pass on when this record was written. Its report after the tenth pass lists 448 metal-spacing violations, 76
+shorts and 18 end-of-line violations, 181 on M1, 358 on M2 and 3 on M3, between pairs of signal nets in the
+inversion lane and the apply multipliers, where the replacements sit. The cause that this suggests, not yet
+confirmed, is that the kept nets have no guides and so are fixed obstacles to the router: the AO222x2 that replaces
+a MAJx2 has six inputs for three, and its pins can be reached only where the kept wires of its neighbours leave
+room. Giving the nets of the cells next to each replacement their guides back, so that they are routed again too,
+is the next attempt.
 
 4 Sign-off
 ----------
@@ -127,4 +133,5 @@ three corners.
   netlist) ran on the trial of run 08 only. checks/banned_cells.py failed there with 8,516 banned instances on the
   signed-off database and passed on the trial's.
 - Two causes are open. Pins of unchanged cells next to moved ones lose their access points, which each attempt
-  answers by routing the nets around one more pin again. The 542 violations that stayed were not classified.
+  answers by routing the nets around one more pin again, and M1 and M2 around the replacements stay congested
+  against the kept wires (section 3).
