@@ -1,26 +1,8 @@
 # ------------------------------------------------------------------
 # eco.tcl - kit update ECO on the signed-off database
 # ------------------------------------------------------------------
-# The kit update (the specification, section "ECO margin") bans every SLVT cell below x1 drive, fillers included,
-# and the full-adder and majority cells in every Vt, and raises the wire capacitance of M1 to M7. This stage takes
-# the signed-off database to one without a banned instance that meets timing under the updated layer RC and
-# extraction rules. It runs as six sessions, chosen by ECO_STEP:
-#
-#   start    counts the banned instances, times the signed-off database with its own extraction and with the
-#            updated rules, and writes the latter as SPEF
-#   replace  replaces each banned instance, and makes the replacements faster where paths then miss
-#   repair   repairs timing at SS and FF, legalizes the changed cells with the others held, and routes the
-#            changes globally
-#   route    routes the changed nets in detail and fills the rows again
-#   extract  extracts the routed ECO database with the updated rules
-#   finish   swaps the Vt of cells on the last misses, writes the final views and the before/after report
-#
 # Extraction drops the detailed router's patches from the database that it runs on, so no session writes a
 # database after extracting: start and extract write SPEF only, and the sessions after them read it.
-#
-# Environment: ECO_STEP, ECO_DIR (output folder), ECO_START (signed-off database), ECO_START_SPEF (its own
-# extraction), ECO_KIT (folder written by eco/derive_kit.py), SDC_FILE, PLATFORM_DIR, SLOW_LIB_FILES,
-# FAST_LIB_FILES, DONT_USE_CELLS.
 
 set eco_dir $::env(ECO_DIR)
 set reports $eco_dir/reports
