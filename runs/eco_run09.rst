@@ -114,7 +114,8 @@ inversion lane and the apply multipliers, where the replacements sit. The cause 
 confirmed, is that the kept nets have no guides and so are fixed obstacles to the router: the AO222x2 that replaces
 a MAJx2 has six inputs for three, and its pins can be reached only where the kept wires of its neighbours leave
 room. Giving the nets of the cells next to each replacement their guides back, so that they are routed again too,
-is the next attempt.
+is the next attempt. The third attempt was stopped after its twelfth pass, at 541 violations, to leave the
+machine to the last checks of the session.
 
 4 Sign-off
 ----------
