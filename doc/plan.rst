@@ -648,9 +648,9 @@ The chains that cross from ``clk_reg`` flops to ``clk_main`` flops have a
 lockup latch at the boundary, a DLLx1 clocked by ``clk_reg``, which holds
 the shifted bit through the high phase and absorbs the skew between the two
 trees. In shift mode both clocks run at 10 ns from the tester and are timed
-together, and the resets are held inactive. The 10,152 scan flops give
-eight chains of 635 flops and eight of 634. No recorded run has stitched
-the chains yet.
+together, and the resets are held inactive. In run 09 the 10,147 scan
+flops form three chains of 635 flops and thirteen of 634, stitched by
+placement, and the scan flush passes through all 16.
 
 ----------------------------------------------------------------------
 9  Floorplan
@@ -833,8 +833,8 @@ after detailed placement in runs 02 and 03.
 Each stack from a rail to M9 is four cuts wide (0.14 um on V2 to 0.29 um
 on V7) rather than the strap's full 1.6 um. Full-width stacks closed 44
 of every 139 M3 tracks under the strap columns, and the detailed router
-was left with 13,610 M3 shorts in run 05. The drop through the narrower
-stacks has not been analysed yet.
+was left with 13,610 M3 shorts in run 05. The sign-off drop analysis of
+runs 06 to 09 includes the narrower stacks.
 
 M8 runs parallel to the rails, so the rails are fed only where M9 crosses
 them. The M9 straps of both nets must therefore cross every macro channel,
@@ -845,8 +845,12 @@ channels B and C. A rail segment between two feeds is then at most 10 um
 long. With the logic power estimated at 100 mW, such a segment of M1 and
 M2 rails drops less than 0.5 mV, which leaves most of the 2.5 % (17.5 mV
 at 0.7 V) for the straps, the via stacks and the macros, each taken at
-3 mW. IR drop has not been analysed yet. The IR-drop run sets the final
-widths and pitches.
+3 mW. The static drop at the workload's power was 0.73 % on VDD and
+1.47 % on VSS in run 08. Its worst points were macro clock buffers at the
+ends of channel rows, where a rail ran 8.6 um to the nearest stack of its
+net. With each macro buffer put midway between a VDD and a VSS strap, run
+09 dropped 0.40 % on VDD and 0.56 % on VSS, so the widths and pitches
+above stand.
 
 ----------------------------------------------------------------------
 10  Clock tree
