@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl - hold repair on the routed database
+# eco.tcl - clock-gate trim and hold repair on the routed database, by Vt swaps
 # ------------------------------------------------------------------
 
 set results $::env(RESULTS_DIR)
@@ -80,15 +80,20 @@ close $file
 puts "before eco: [summary]"
 
 # ------------------------------------------------------------------
-# Vt swaps on short hold paths
+# Vt swaps
 # ------------------------------------------------------------------
 
-# The three Vt flavours of a cell share one layout but for their implant layers, so a swap to a slower flavour
-# needs no routing. Each hold path short of the margin gets its cells swapped, from the endpoint back, while the
-# worst setup slack does not fall; a detailed route on the routed database would route every net again.
+# The three Vt flavours of a cell share one layout but for their implant layers, so a swap needs no routing; a
+# detailed route on the routed database would route every net again.
 proc slower {master} {
     if {[regexp {^(.+)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
     if {[regexp {^(.+)_ASAP7_75t_L$}  $master -> base]} { return ${base}_ASAP7_75t_R }
+    return ""
+}
+
+proc faster {master} {
+    if {[regexp {^(.+)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.+)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
     return ""
 }
 
@@ -99,60 +104,222 @@ proc swap {inst master} {
     return 1
 }
 
-set swaps {}
-for {set round 0} {$round < 8} {incr round} {
-    # Path objects do not outlive a swap, so each short path is read as a list of instance names first.
-    set paths {}
-    foreach corner {ff ss} {
-        foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $eco_hold_margin \
-                              -group_path_count 1000 -endpoint_path_count 1] {
-            # The path's pins run from the endpoint back to the clock port; the data part ends at the launching
-            # flop's clock pin.
-            set names {}
-            foreach pin [[$path_end path] pins] {
-                if {[get_property $pin is_register_clock]} break
-                if {[get_property $pin direction] ne "output"} continue
-                lappend names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-            }
-            lappend paths $names
-        }
-    }
-    if {![llength $paths]} break
+# ------------------------------------------------------------------
+# Clock gates and the ungated flops of clk_main
+# ------------------------------------------------------------------
 
-    set changed 0
-    foreach names $paths {
-        set setup_before [setup_slack]
-        foreach name $names {
-            set inst   [$block findInst $name]
-            set master [[$inst getMaster] getName]
-            set target [slower $master]
-            if {$target eq ""} continue
-            if {![swap $inst $target]} continue
-            if {[setup_slack] < min($setup_before, 40.0)} {
-                swap $inst $master
-                continue
-            }
-            set first [expr {[dict exists $swaps $name] ? [lindex [dict get $swaps $name] 0] : $master}]
-            dict set swaps $name [list $first $target]
-            incr changed
-            break
+# The tree stage levels the clock gates on estimated wires (flow/cts.tcl), and on run 09 the extraction put the
+# ungated flops about 50 ps earlier than that estimate while the gates' delay chains kept their delay, so gates
+# with three or four chain stages landed up to 42 ps late at SS. Here a late gate's chain buffers go to a faster
+# Vt, one at a time, until its flops' mean lies within gate_target of the ungated flops' mean at SS (the plan's
+# bound, in its clocking section, is 30 ps; the margin covers the sign-off's own extraction).
+set gate_target 20.0
+
+proc late_arrival {pin} { return [get_property [get_pins $pin] arrival_max_rise] }
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The flops' clock pins behind a clock net, through buffers
+proc flops_behind {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [[$iterm getMTerm] getName] eq "A" && [$output getNet] ne "NULL"} {
+            lappend pins {*}[flops_behind [$output getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [get_full_name [get_pins "[$inst getName]/CLK"]]
         }
     }
-    puts "eco round $round: [llength $paths] short hold paths, $changed cells swapped; [summary]"
-    if {!$changed} break
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    return [expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / double([llength $pins])}]
+}
+
+set main_flops {}
+foreach pin [all_registers -clock clk_main -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend main_flops [get_full_name $pin]
+}
+set main_flops [lsort -unique $main_flops]
+
+# Each gate of clk_main with its flops and its delay chain (the clkdelay buffers that flow/cts.tcl adds ahead of
+# the gate's clock pin, nearest the gate first)
+set gated {}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set flops [flops_behind [[$inst findITerm GCLK] getNet]]
+    lappend gated {*}$flops
+    if {![llength $flops] || [lsearch -sorted $main_flops [lindex $flops 0]] < 0} continue
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    for {set driver [driver_inst $net]} {$driver ne "" && [string match clkdelay* [$driver getName]]} \
+            {set driver [driver_inst [[$driver findITerm A] getNet]]} {
+        lappend chain $driver
+    }
+    lappend gates [list $inst $flops $chain]
+}
+set gated [lsort -unique $gated]
+set ungated [lmap name $main_flops { expr {[lsearch -sorted $gated $name] >= 0 ? [continue] : $name} }]
+if {![llength $ungated] || ![llength $gates]} { error "eco: no ungated flops or no clock gates of clk_main found" }
+
+# An earlier clock on a gate's flops shortens the hold paths that they launch. A chain swap is taken back where
+# it leaves those paths below both the hold margin and where they stood before the swap, or setup at SS below
+# both where it stood and 40 ps; the hold swaps that follow each trim pass lengthen such paths where they can,
+# and the next pass goes on from there.
+proc launch_hold {flops} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay min -scenes ff -from [get_cells -of_objects [get_pins $flops]] \
+                          -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+
+proc trim_pass {} {
+    global gates ungated gate_target eco_hold_margin trims
+    set ungated_mean [mean_arrival $ungated]
+    set count 0
+    foreach gate $gates {
+        lassign $gate inst flops chain
+        if {![llength $chain]} continue
+        set offset [expr {[mean_arrival $flops] - $ungated_mean}]
+        set setup_before [setup_slack]
+        set hold_floor [expr {min([launch_hold $flops], $eco_hold_margin)}]
+        set swapped 1
+        while {$offset > $gate_target && $swapped} {
+            set swapped 0
+            foreach buffer $chain {
+                set master [[$buffer getMaster] getName]
+                set target [faster $master]
+                if {$target eq "" || ![swap $buffer $target]} continue
+                if {[setup_slack] < min($setup_before, 40.0) || [launch_hold $flops] < $hold_floor} {
+                    swap $buffer $master
+                    continue
+                }
+                dict set trims [$buffer getName] $target
+                set offset [expr {[mean_arrival $flops] - $ungated_mean}]
+                set swapped 1
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+proc gate_table {} {
+    global gates ungated
+    set ungated_mean [mean_arrival $ungated]
+    set lines [format "ungated flops of clk_main: %d, mean %.1f ps at SS" [llength $ungated] $ungated_mean]
+    foreach gate $gates {
+        lassign $gate inst flops chain
+        set vts [lmap buffer $chain { regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] {} }]
+        lappend lines [format "%-56s %d stages (%-8s) %6.1f ps from the ungated mean" [$inst getName] \
+                           [llength $chain] [join $vts ,] [expr {[mean_arrival $flops] - $ungated_mean}]]
+    }
+    return [join $lines "\n"]
+}
+
+# ------------------------------------------------------------------
+# Vt swaps on short hold paths
+# ------------------------------------------------------------------
+
+# Each hold path short of the margin gets its cells swapped to a slower Vt, from the endpoint back, while the
+# worst setup slack does not fall below where it stood and 40 ps.
+proc hold_pass {} {
+    global block eco_hold_margin swaps
+    set total 0
+    for {set round 0} {$round < 8} {incr round} {
+        # Path objects do not outlive a swap, so each short path is read as a list of instance names first.
+        set paths {}
+        foreach corner {ff ss} {
+            foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $eco_hold_margin \
+                                  -group_path_count 1000 -endpoint_path_count 1] {
+                # The path's pins run from the endpoint back to the clock port; the data part ends at the
+                # launching flop's clock pin.
+                set names {}
+                foreach pin [[$path_end path] pins] {
+                    if {[get_property $pin is_register_clock]} break
+                    if {[get_property $pin direction] ne "output"} continue
+                    lappend names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+                }
+                lappend paths $names
+            }
+        }
+        if {![llength $paths]} break
+
+        set changed 0
+        foreach names $paths {
+            set setup_before [setup_slack]
+            foreach name $names {
+                set inst   [$block findInst $name]
+                set master [[$inst getMaster] getName]
+                set target [slower $master]
+                if {$target eq ""} continue
+                if {![swap $inst $target]} continue
+                if {[setup_slack] < min($setup_before, 40.0)} {
+                    swap $inst $master
+                    continue
+                }
+                set first [expr {[dict exists $swaps $name] ? [lindex [dict get $swaps $name] 0] : $master}]
+                dict set swaps $name [list $first $target]
+                incr changed
+                break
+            }
+        }
+        puts "eco hold round $round: [llength $paths] short hold paths, $changed cells swapped; [summary]"
+        incr total $changed
+        if {!$changed} break
+    }
+    return $total
+}
+
+# ------------------------------------------------------------------
+# Trim and hold passes in turn
+# ------------------------------------------------------------------
+
+set trims {}
+set swaps {}
+set before_table [gate_table]
+for {set pass 0} {$pass < 4} {incr pass} {
+    set trimmed [trim_pass]
+    puts "eco pass $pass: $trimmed chain buffers to a faster Vt; [summary]"
+    set held [hold_pass]
+    puts "eco pass $pass: $held cells to a slower Vt; [summary]"
+    if {!$trimmed} break
+}
+foreach name [dict keys $trims] {
+    if {[dict exists $swaps $name]} { error "eco: $name is both a clock-chain and a hold swap" }
 }
 
 set short [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
-puts "after eco: [dict size $swaps] cells swapped to a slower Vt; [summary]; $short endpoints below zero hold"
+puts "after eco: [dict size $trims] chain buffers faster, [dict size $swaps] cells slower; [summary];\
+      $short endpoints below zero hold"
 
 set file [open $reports/5_eco.rpt a]
 puts $file "After the ECO: [summary]"
+puts $file "[dict size $trims] clock-gate chain buffers swapped to a faster Vt"
 puts $file "[dict size $swaps] cells swapped to a slower Vt, $short endpoints below zero hold\n"
+puts $file "Clock gates before the trim, on the flow's extraction at SS:\n$before_table\n"
+puts $file "Clock gates after the trim:\n[gate_table]\n"
+dict for {name master} $trims { puts $file [format "%-60s %s" $name $master] }
 dict for {name change} $swaps { puts $file [format "%-60s %s" $name $change] }
 puts $file ""
 close $file
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $reports/5_eco.rpt
 
 set handle [open $results/5_eco_swaps.txt w]
+dict for {name master} $trims { puts $handle [list $name $master] }
 dict for {name change} $swaps { puts $handle [list $name [lindex $change 1]] }
 close $handle
