@@ -104,18 +104,9 @@ $(ECO_BUILD)/eco_replaced.odb: $(ECO_BUILD)/eco_start.spef
 $(ECO_BUILD)/eco_placed.odb: $(ECO_BUILD)/eco_replaced.odb
 	$(call eco_session,repair,3_repair)
 
-# A pin without an access point (DRT-1231) stops the router. The pins that it names are listed, and the session
-# runs again with the nets around them routed anew, at most three times.
+# Every signal and clock net is routed again along its guide (eco/eco.tcl says why).
 $(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/eco_placed.odb
-	@rm -f $(ECO_BUILD)/eco_access.txt
-	@for attempt in 1 2 3; do \
-	    echo "openroad eco/eco.tcl (route, attempt $$attempt) > $(ECO_LOGS)/4_route.log"; \
-	    ECO_STEP=route $(ECO_ENV) $(ECO_OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) \
-	        -log $(ECO_LOGS)/4_route.log eco/eco.tcl > $(ECO_LOGS)/4_route.console 2>&1 && exit 0; \
-	    pins=$$(grep -ho 'DRT-1231\] Pin [^ ]*' $(ECO_LOGS)/4_route.console | awk '{print $$3}'); \
-	    if [ -z "$$pins" ]; then grep -v -e STA-1212 -e STA-1111 $(ECO_LOGS)/4_route.console | tail -20; exit 1; fi; \
-	    echo "$$pins" >> $(ECO_BUILD)/eco_access.txt; \
-	done; rm -f $@; exit 1
+	$(call eco_session,route,4_route)
 
 $(ECO_BUILD)/eco_final.spef: $(ECO_BUILD)/eco_route.odb
 	$(call eco_session,extract,5_extract)

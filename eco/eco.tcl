@@ -696,66 +696,34 @@ if {$step eq "route"} {
     set block [ord::get_db_block]
     set_routing_layers -signal M2-M7 -clock M4-M7
 
-    # The detailed router routes every net that has a guide again, and on run 08's database that took it past
-    # 13 GB at two threads within the first tenth of its first pass. The nets that the ECO leaves alone keep their
-    # wires and lose their guides, so that only the changed nets are routed.
+    # Routing only the changed nets among the kept wires, which have no guides, left 541 metal-spacing and short
+    # violations on M1 and M2 around the replacements in twelve passes on run 09 (the kept wires could not move),
+    # after two attempts had stopped on pins of unchanged neighbours without an access point (DRT-1231). So every
+    # signal and clock net loses its wires and is routed again along its guide: the incremental global route kept
+    # the guides of the unchanged nets and gave the changed ones new ones, so the routes follow the signed-off
+    # topology. The list of changed nets stays a record and a check that each has a guide.
     set rerouted {}
     set handle [open $eco_dir/eco_rerouted.txt]
     foreach name [split [read $handle] "\n"] {
         if {$name ne ""} { dict set rerouted $name 1 }
     }
     close $handle
-
-    # The router can find a pin of an unchanged neighbour without an access point (DRT-1231) once the cells
-    # around it have moved. The make rule then lists that pin and runs this session again, and the signal nets of
-    # every cell within 2 um of the pin lose their wires and are routed again from their guides.
-    set access_file $eco_dir/eco_access.txt
-    if {[file exists $access_file]} {
-        set dbu    [$block getDbUnitsPerMicron]
-        set reach  [expr {2 * $dbu}]
-        set boxes  {}
-        set handle [open $access_file]
-        foreach pin [split [read $handle] "\n"] {
-            if {$pin eq ""} continue
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-            set box [$inst getBBox]
-            lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-        }
-        close $handle
-        set added 0
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isFiller]} continue
-            set box [$inst getBBox]
-            foreach area $boxes {
-                lassign $area x0 y0 x1 y1
-                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-                    if {[dict exists $rerouted [$net getName]]} continue
-                    if {![llength [$net getGuides]]} continue
-                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                    dict set rerouted [$net getName] 1
-                    incr added
-                }
-                break
-            }
-        }
-        puts "eco: $added nets near pins without access routed again"
-    }
+    set destroyed 0
     set kept 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
-        if {[dict exists $rerouted [$net getName]]} {
-            if {![llength [$net getGuides]]} { error "eco: [$net getName] is to be routed but has no guide" }
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {![llength [$net getGuides]]} {
+            # Without a guide the router leaves a net alone, so a changed one must have one.
+            if {[dict exists $rerouted [$net getName]]} { error "eco: [$net getName] is to be routed but has no guide" }
+            if {$wire ne "NULL"} { incr kept }
             continue
         }
-        $net clearGuides
-        incr kept
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
     }
-    puts "eco: [dict size $rerouted] nets to route, $kept kept as they are"
+    puts "eco: $destroyed nets lose their wires and are routed again ([dict size $rerouted] of them changed),\
+          $kept routed nets without a guide kept"
 
     set drc_report $reports/eco_drc.rpt
     file delete $drc_report
