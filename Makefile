@@ -13,7 +13,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
         floorplan-check own-checks scan-flush slvt-share utilization handoff picture picture-eco clean record-eco release \
-        record test-function test-flow clock-balance path-classes \
+        record test-function test-flow clock-balance path-classes reports \
         banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance eco-own-checks
 
 all: place
@@ -120,13 +120,20 @@ signoff: gds
 	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log; echo $$? > $(BUILD)/signoff.rc
 	set -o pipefail; $(MAKE) -k own-checks 2>&1 | tee $(BUILD)/own_checks.log; echo $$? > $(BUILD)/own_checks.rc
 	grep -E '(PASS|FAIL)' $(BUILD)/own_checks.log > runs/own_checks.txt || true
-	$(MAKE) path-classes
+	$(MAKE) reports
 	$(MAKE) kit-eco-gds
 	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff_eco.log; echo $$? > $(BUILD)/signoff_eco.rc
 	set -o pipefail; $(MAKE) -k eco-own-checks 2>&1 | tee $(BUILD)/eco_own_checks.log; echo $$? > $(BUILD)/eco_own_checks.rc
 	grep -E '(PASS|FAIL)' $(BUILD)/eco_own_checks.log > runs/eco_own_checks.txt || true
-	$(MAKE) path-classes $(ECO_REPORT_ARGS)
+	$(MAKE) reports $(ECO_REPORT_ARGS)
 	for name in signoff own_checks signoff_eco eco_own_checks; do test "$$(cat $(BUILD)/$$name.rc)" = 0 || exit 1; done
+
+# The run record's reports: worst setup slack by path class at SS, worst hold slack by class at FF, and the
+# latency table by sink group at FF (the SS table is the clock-balance own check's).
+reports:
+	$(MAKE) path-classes
+	$(MAKE) path-classes PATH_CHECK=hold
+	$(MAKE) clock-balance BALANCE_CORNER=FF
 
 # After a change that moves the figures, a whole run with --record renews runs/signoff.csv, which is then committed.
 record: gds

@@ -903,14 +903,27 @@ SS. The check reports the minimum, mean and maximum arrival of every sink
 group (ungated flops, the flops behind each gate, the macro clock pins and
 the port registers) and fails where a gate's mean lies outside the bound.
 
-Run 09 misses the bound. The flow levels the gates on the placed design,
+Run 09 missed the bound. The flow levels the gates on the placed design,
 where clock wires are estimated with the RC of M5. After routing and
 extraction the ungated flops arrived 50 ps earlier than that estimate
 (435 ps against 485 ps), while the delay chains kept their delay. The 34
-gates with no chain or one stage lie within 24.3 ps of the mean, but 11 of
-the 16 gates with three or four stages lie 29.6 to 42.2 ps late. Levelling
-against a tree estimate calibrated to the extraction, or trimming the
-chains by Vt on the routed database, would close it. Neither has been run.
+gates with no chain or one stage lay within 24.3 ps of the mean, but 12 of
+the 16 gates with three or four stages lay 29.6 to 42.2 ps late, 11 of
+them over 30 ps.
+
+Since run 10 the flow's last stage before the final database trims the
+chains on the routed database, with the flow's own extraction, which gives
+the same arrivals as the sign-off parasitics. A chain buffer of a gate more
+than 20 ps late goes to the next faster Vt, one at a time, unless the swap
+costs setup at SS below 40 ps or shortens a hold path launched by the
+gate's flops below 3 ps; the hold swaps follow, and the trim is tried
+again. A Vt swap keeps the cell's layout, so no wire changes. In run 10 the
+trim brought every gate but one within 24.3 ps of the mean at SS. Channel
+3's capture gate stays at +37.6 ps, because each swap on its chain
+shortens a scan-shift hold path from one of its flops straight into the SI
+pin of a flop on a late ungated leaf, and that path has no cell that a Vt
+swap could slow. It needs a delay cell on that scan connection, which is a
+change to the routing (runs/run10.rst, section 2).
 
 10.3  Macro clock advance
 =========================
