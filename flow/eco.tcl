@@ -173,10 +173,11 @@ set gated [lsort -unique $gated]
 set ungated [lmap name $main_flops { expr {[lsearch -sorted $gated $name] >= 0 ? [continue] : $name} }]
 if {![llength $ungated] || ![llength $gates]} { error "eco: no ungated flops or no clock gates of clk_main found" }
 
-# An earlier clock on a gate's flops shortens the hold paths that they launch. A chain swap is taken back where
-# it leaves those paths below both the hold margin and where they stood before the swap, or setup at SS below
-# both where it stood and 40 ps; the hold swaps that follow each trim pass lengthen such paths where they can,
-# and the next pass goes on from there.
+# An earlier clock on a gate's flops shortens the hold paths that they launch. Where a chain swap leaves those
+# paths below both the hold margin and where they stood before it, the paths get slower Vt cells, from their
+# capture flop back (run 10's last late gate was held by a scan-shift path from QN straight into SI, whose only
+# lever is the capture flop); if that cannot bring them back, or a swap costs setup at SS below both where it
+# stood and 40 ps, the chain swap and those cell swaps are taken back.
 proc launch_hold {flops} {
     set worst 1e9
     foreach path_end [find_timing_paths -path_delay min -scenes ff -from [get_cells -of_objects [get_pins $flops]] \
@@ -186,15 +187,66 @@ proc launch_hold {flops} {
     return $worst
 }
 
+# The cells of a hold path that a slower Vt can lengthen: the capture flop first, then the data path's cells from
+# the endpoint back to the launching flop
+proc hold_cells {path_end} {
+    set names {}
+    set endpoint [get_property $path_end endpoint]
+    if {![get_property $endpoint is_port]} {
+        set capture [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+        if {![[$capture getMaster] isBlock]} { lappend names [$capture getName] }
+    }
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_register_clock]} break
+        if {[get_property $pin direction] ne "output"} continue
+        lappend names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    }
+    return $names
+}
+
+# Lengthens the hold paths launched by flops until none lies below floor. Returns 1 and the swaps made
+# ({name old new} each), or 0 and the swaps made before it gave up.
+proc lengthen_launched {flops floor setup_floor} {
+    global block
+    set made {}
+    set cells [get_cells -of_objects [get_pins $flops]]
+    for {set round 0} {$round < 6} {incr round} {
+        set paths {}
+        foreach path_end [find_timing_paths -path_delay min -scenes ff -from $cells -slack_max $floor \
+                              -group_path_count 20 -endpoint_path_count 1] {
+            lappend paths [hold_cells $path_end]
+        }
+        if {![llength $paths]} { return [list 1 $made] }
+        set changed 0
+        foreach names $paths {
+            foreach name $names {
+                set inst   [$block findInst $name]
+                set master [[$inst getMaster] getName]
+                set target [slower $master]
+                if {$target eq "" || ![swap $inst $target]} continue
+                if {[setup_slack] < $setup_floor} {
+                    swap $inst $master
+                    continue
+                }
+                lappend made [list $name $master $target]
+                incr changed
+                break
+            }
+        }
+        if {!$changed} break
+    }
+    return [list [expr {[launch_hold $flops] >= $floor}] $made]
+}
+
 proc trim_pass {} {
-    global gates ungated gate_target eco_hold_margin trims
+    global block gates ungated gate_target eco_hold_margin trims swaps
     set ungated_mean [mean_arrival $ungated]
     set count 0
     foreach gate $gates {
         lassign $gate inst flops chain
         if {![llength $chain]} continue
         set offset [expr {[mean_arrival $flops] - $ungated_mean}]
-        set setup_before [setup_slack]
+        set setup_floor [expr {min([setup_slack], 40.0)}]
         set hold_floor [expr {min([launch_hold $flops], $eco_hold_margin)}]
         set swapped 1
         while {$offset > $gate_target && $swapped} {
@@ -203,9 +255,26 @@ proc trim_pass {} {
                 set master [[$buffer getMaster] getName]
                 set target [faster $master]
                 if {$target eq "" || ![swap $buffer $target]} continue
-                if {[setup_slack] < min($setup_before, 40.0) || [launch_hold $flops] < $hold_floor} {
+                if {[setup_slack] < $setup_floor} {
                     swap $buffer $master
                     continue
+                }
+                set made {}
+                if {[launch_hold $flops] < $hold_floor} {
+                    lassign [lengthen_launched $flops $hold_floor $setup_floor] kept made
+                    if {!$kept} {
+                        foreach item [lreverse $made] {
+                            lassign $item name old new
+                            swap [$block findInst $name] $old
+                        }
+                        swap $buffer $master
+                        continue
+                    }
+                }
+                foreach item $made {
+                    lassign $item name old new
+                    set first [expr {[dict exists $swaps $name] ? [lindex [dict get $swaps $name] 0] : $old}]
+                    dict set swaps $name [list $first $new]
                 }
                 dict set trims [$buffer getName] $target
                 set offset [expr {[mean_arrival $flops] - $ungated_mean}]
