@@ -27,10 +27,11 @@ FLOW_RUN = cd $(PROJECT_ROOT) && env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_SOU
 # ==================================================================
 # Stage inputs
 # ==================================================================
-# A stage depends on a digest of its inputs, which is rewritten only when their content changes.
+# A stage depends on a digest of its inputs, which is rewritten only when their content changes. The paths in it
+# are taken relative to the project root, so that a clone in another folder keeps a build folder copied from one.
 define flow_digest
 	@mkdir -p $(@D)
-	@sha256sum $(1) | cmp -s - $@ || sha256sum $(1) > $@
+	@sha256sum $(1) | sed 's|  $(PROJECT_ROOT)/|  |' | cmp -s - $@ || sha256sum $(1) | sed 's|  $(PROJECT_ROOT)/|  |' > $@
 endef
 
 FLOW_RTL        = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
