@@ -915,15 +915,19 @@ Since run 10 the flow's last stage before the final database trims the
 chains on the routed database, with the flow's own extraction, which gives
 the same arrivals as the sign-off parasitics. A chain buffer of a gate more
 than 20 ps late goes to the next faster Vt, one at a time, unless the swap
-costs setup at SS below 40 ps or shortens a hold path launched by the
-gate's flops below 3 ps; the hold swaps follow, and the trim is tried
-again. A Vt swap keeps the cell's layout, so no wire changes. In run 10 the
-trim brought every gate but one within 24.3 ps of the mean at SS. Channel
-3's capture gate stays at +37.6 ps, because each swap on its chain
-shortens a scan-shift hold path from one of its flops straight into the SI
-pin of a flop on a late ungated leaf, and that path has no cell that a Vt
-swap could slow. It needs a delay cell on that scan connection, which is a
-change to the routing (runs/run10.rst, section 2).
+costs setup at SS below 40 ps. A Vt swap keeps the cell's layout, so no
+wire changes. An earlier gate also launches its hold paths earlier: where a
+swap leaves one of them below 3 ps at FF, that path gets slower Vt cells,
+its capture flop first and then its data cells from the end back, and the
+chain swap is taken back if the path cannot be brought back so.
+
+In run 10 the trim did not yet lengthen hold paths, and channel 3's capture
+gate stayed at +37.6 ps: each swap on its chain shortened a scan-shift hold
+path from one of its flops straight into the SI pin of a flop on a late
+ungated leaf, which has no data cell to slow (runs/run10.rst, section 2).
+With the capture flop of that path at RVT, run 11 brings that gate to
++19.6 ps, and every gate lies within 24.3 ps of the mean at SS on the
+flow's extraction (runs/run11.rst).
 
 10.3  Macro clock advance
 =========================
