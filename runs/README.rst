@@ -24,6 +24,8 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 07   2026-12-25  96ac0cb  GDS             +30.2     0         -8.1       0         0       \-        81,849
 08   2026-12-25  272db6e  GDS             +26.7     0         +4.4       0         0       \-        80,048
 09   2026-12-25  42f552b  GDS, sign-off   +43.9     0         +1.0       0         0       10,403    80,695
+10   2026-12-26  2d0a64f  GDS, sign-off   +43.9     0         +0.2       0         0       10,403    80,695
+11   2026-12-26  83cc37c  GDS, sign-off   +43.9     0         +0.6       0         0       10,403    80,695
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -39,6 +41,9 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run08.rst``: scan ends on ungated flops, leaf repeaters on their flops, two-step ECO; routed and streamed.
 - ``run09.rst``: outline as constants, clk_main below the core's centre, clock gates levelled, macro buffers
   between the straps; built from an empty build folder by ``make signoff``.
+- ``run10.rst``: clock-gate delay chains trimmed by Vt on the routed database; one gate left over the bound.
+- ``run11.rst``: the trim lengthens the hold paths that hold it back; every gate within the bound, every own
+  check passed.
 - ``eco_run09.rst``: the kit-update ECO on run 09, up to its detailed route, which did not converge.
 - ``signoff_run06.rst``, ``signoff_run08.rst`` and ``signoff_run09.rst``: the whole sign-off runs on runs 06, 08
   and 09.
