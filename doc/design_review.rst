@@ -275,7 +275,7 @@ The findings, their severity and their fixes are listed in the table below.
 The results of the checks named above are listed below. The bench,
 coverage and mutant figures come from the sign-off command on the frozen
 RTL (commit f8fd408), and the layout figures from the whole sign-off run
-on flow run 09 (runs/signoff_run09.rst).
+on flow run 11 (runs/signoff_run11.rst).
 
 =====================================  ======================================
 Check                                  Result
@@ -287,15 +287,16 @@ Mutants caught, general                30 of 30
 Mutants caught, control                18 of 20
 Line coverage                          99.3 %
 Branch coverage                        97.1 %
-Floorplan check, run 09                Pass, 16 chains
-Setup and hold, run 09                 Met at SS, TT and FF in both modes
-Routing, LVS, IR drop, run 09          Pass
-Clock balance, run 09                  Missed at SS, 11 of 50 gates over
-                                       30 ps (block specification,
-                                       section 10.2)
+Floorplan check, run 11                Pass, 16 chains
+Setup and hold, run 11                 Met at SS, TT and FF in both modes
+Routing, LVS, IR drop, run 11          Pass
+Clock balance, run 11                  Met at SS, worst gate +24.3 ps
+                                       against 30 ps (block specification,
+                                       section 10.2); run 09 missed it with
+                                       11 of 50 gates over 30 ps
 =====================================  ======================================
 
 The two surviving control mutants are argued in runs/mutants.rst and count
 as misses. R1's placement rule is held by no region or check. The plan was
 amended to the place that the placer chooses, and the coefficient read's
-margin there is shown by the path-class report of run 09.
+margin there is shown by the path-class reports of runs 09 and 11.
