@@ -13,7 +13,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
         floorplan-check own-checks scan-flush slvt-share utilization handoff picture picture-eco clean record-eco release \
-        record test-function test-flow clock-balance path-classes reports \
+        record test-function test-flow clock-balance path-classes reports signoff-eco signoff-eco-run \
         banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance eco-own-checks
 
 all: place
@@ -76,8 +76,8 @@ utilization: $(FLOW_BUILD)/2_1_floorplan.odb
 picture: $(FLOW_BUILD)/6_final.odb
 	openroad -python -no_splash -exit flow/picture.py $(FLOW_BUILD)/6_final.odb doc/img/albion_ota_routed.png
 
-picture-eco: $(ECO_BUILD)/eco_final.odb
-	openroad -python -no_splash -exit flow/picture.py $(ECO_BUILD)/eco_final.odb doc/img/albion_ota_eco.png
+picture-eco: $(ECO_BUILD)/eco_signoff.odb
+	openroad -python -no_splash -exit flow/picture.py $(ECO_BUILD)/eco_signoff.odb doc/img/albion_ota_eco.png
 
 # The clock balance is read from the sign-off command's parasitics, so it runs after the command.
 own-checks: xcheck scan-flush slvt-share utilization floorplan-check clock-balance
@@ -87,22 +87,22 @@ own-checks: xcheck scan-flush slvt-share utilization floorplan-check clock-balan
 # ------------------------------------------------------------------
 
 ECO_CONFIG := signoff/albion_ota_eco.toml
-ECO_REPORT_ARGS = REPORT_ODB=$(ECO_BUILD)/eco_final.odb REPORT_DIR=$(ECO_BUILD)/reports \
+ECO_REPORT_ARGS = REPORT_ODB=$(ECO_BUILD)/eco_signoff.odb REPORT_DIR=$(ECO_BUILD)/reports \
                   SIGNOFF_PARASITICS=$(BUILD)/signoff/albion_ota_eco/parasitics
 
-banned-cells: $(ECO_BUILD)/eco_final.odb
-	$(PYTHON) checks/banned_cells.py $(ECO_BUILD)/eco_final.odb
+banned-cells: $(ECO_BUILD)/eco_signoff.odb
+	$(PYTHON) checks/banned_cells.py $(ECO_BUILD)/eco_signoff.odb
 
-eco-slvt-share: $(ECO_BUILD)/eco_final.odb
-	$(PYTHON) checks/slvt_share.py $(ECO_BUILD)/eco_final.odb
+eco-slvt-share: $(ECO_BUILD)/eco_signoff.odb
+	$(PYTHON) checks/slvt_share.py $(ECO_BUILD)/eco_signoff.odb
 
-eco-scan-flush: $(ECO_BUILD)/eco_final.odb
-	$(PYTHON) checks/scan_flush.py --netlist $(ECO_BUILD)/eco_final.v --chains $(FLOW_BUILD)/scan_chains.json \
+eco-scan-flush: $(ECO_BUILD)/eco_signoff.odb
+	$(PYTHON) checks/scan_flush.py --netlist $(ECO_BUILD)/eco_signoff.v --chains $(FLOW_BUILD)/scan_chains.json \
 	    --work $(ECO_BUILD)/scan_flush
 
 # The ECO changes cells of the netlist only, so the four-state check runs on its netlist.
-eco-xcheck: $(ECO_BUILD)/eco_final.odb
-	$(MAKE) xcheck-netlist NETLIST=$(abspath $(ECO_BUILD)/eco_final.v) BUILD=$(BUILD)/eco
+eco-xcheck: $(ECO_BUILD)/eco_signoff.odb
+	$(MAKE) xcheck-netlist NETLIST=$(abspath $(ECO_BUILD)/eco_signoff.v) BUILD=$(BUILD)/eco
 
 eco-clock-balance:
 	$(MAKE) clock-balance $(ECO_REPORT_ARGS)
@@ -121,12 +121,19 @@ signoff: gds
 	set -o pipefail; $(MAKE) -k own-checks 2>&1 | tee $(BUILD)/own_checks.log; echo $$? > $(BUILD)/own_checks.rc
 	grep -E '(PASS|FAIL)' $(BUILD)/own_checks.log > runs/own_checks.txt || true
 	$(MAKE) reports
-	$(MAKE) kit-eco-gds
+	$(MAKE) signoff-eco-run
+	for name in signoff own_checks signoff_eco eco_own_checks; do test "$$(cat $(BUILD)/$$name.rc)" = 0 || exit 1; done
+
+# The kit-update ECO, its whole sign-off run and its own checks alone, on the frozen block as built
+signoff-eco: signoff-eco-run
+	for name in signoff_eco eco_own_checks; do test "$$(cat $(BUILD)/$$name.rc)" = 0 || exit 1; done
+
+signoff-eco-run: kit-eco-gds
+	@mkdir -p runs
 	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff_eco.log; echo $$? > $(BUILD)/signoff_eco.rc
 	set -o pipefail; $(MAKE) -k eco-own-checks 2>&1 | tee $(BUILD)/eco_own_checks.log; echo $$? > $(BUILD)/eco_own_checks.rc
 	grep -E '(PASS|FAIL)' $(BUILD)/eco_own_checks.log > runs/eco_own_checks.txt || true
 	$(MAKE) reports $(ECO_REPORT_ARGS)
-	for name in signoff own_checks signoff_eco eco_own_checks; do test "$$(cat $(BUILD)/$$name.rc)" = 0 || exit 1; done
 
 # The run record's reports: worst setup slack by path class at SS, worst hold slack by class at FF, and the
 # latency table by sink group at FF (the SS table is the clock-balance own check's).

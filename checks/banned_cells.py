@@ -81,7 +81,7 @@ def inner(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Count instances of the cells that the kit update bans.")
-    parser.add_argument("odb", nargs="?", default="build/eco/eco_final.odb")
+    parser.add_argument("odb", nargs="?", default="build/eco/eco_signoff.odb")
     parser.add_argument("--inner", action="store_true", help=argparse.SUPPRESS)
     args = parser.parse_args()
     if not os.path.isfile(args.odb):

@@ -527,9 +527,9 @@ variables to the flow's final database and its sign-off output.
 ====================  ======================================  ========================================
 Variable              Source                                  Default
 ====================  ======================================  ========================================
-``HANDOFF_ODB``       Final database                          ``build/eco/eco_final.odb``
-``HANDOFF_V``         Final netlist                           ``build/eco/eco_final.v``
-``HANDOFF_GDS``       Final layout                            ``build/eco/eco_final.gds``
+``HANDOFF_ODB``       Final database                          ``build/eco/eco_signoff.odb``
+``HANDOFF_V``         Final netlist                           ``build/eco/eco_signoff.v``
+``HANDOFF_GDS``       Final layout                            ``build/eco/eco_signoff.gds``
 ``HANDOFF_REPORTS``   Output folder of the sign-off command   ``build/signoff/albion_ota_eco``
 ``HANDOFF_SPEF_DIR``  Sign-off parasitics ``SS.spef``,        ``build/signoff/albion_ota_eco/parasitics``
                       ``TT.spef`` and ``FF.spef``

@@ -2,7 +2,8 @@
 # eco.mk - kit update ECO on the signed-off database
 # ------------------------------------------------------------------
 # Targets: kit-eco (the ECO database, netlist, DEF and SPEF in $(ECO_BUILD)) and kit-eco-gds (its GDS). The stage
-# starts from the flow's final database and its own extraction; eco/eco.tcl describes the sessions.
+# starts from the flow's final database and its own extraction; eco/eco.tcl describes the sessions, and
+# eco/electrical.tcl the last one, whose database (eco_signoff) is the one signed off and handed over.
 
 BUILD          ?= build
 FLOW_BUILD     ?= $(BUILD)/flow
@@ -26,8 +27,8 @@ ECO_THREADS    ?= 8
 
 .PHONY: kit-eco kit-eco-gds eco-force
 
-kit-eco:     $(ECO_BUILD)/eco_final.odb
-kit-eco-gds: $(ECO_BUILD)/eco_final.gds
+kit-eco:     $(ECO_BUILD)/eco_signoff.odb
+kit-eco-gds: $(ECO_BUILD)/eco_signoff.gds
 eco-force:
 
 # ------------------------------------------------------------------
@@ -80,6 +81,9 @@ $(ECO_BUILD)/digest/kit.sha: eco-force
 $(ECO_BUILD)/digest/eco.sha: eco-force
 	$(call eco_digest,eco/eco.tcl $(ECO_SDC))
 
+$(ECO_BUILD)/digest/electrical.sha: eco-force
+	$(call eco_digest,eco/electrical.tcl $(ECO_SDC))
+
 # ------------------------------------------------------------------
 # Layer RC and extraction rules of the kit update
 # ------------------------------------------------------------------
@@ -116,6 +120,16 @@ $(ECO_BUILD)/eco_final.odb: $(ECO_BUILD)/eco_final.spef
 
 $(ECO_BUILD)/eco_final.def $(ECO_BUILD)/eco_final.v: $(ECO_BUILD)/eco_final.odb
 
+# Slew repair by Vt on the routed database (eco/electrical.tcl), which changes no wire
+$(ECO_BUILD)/eco_signoff.odb: $(ECO_BUILD)/eco_final.odb $(ECO_BUILD)/digest/electrical.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "openroad eco/electrical.tcl > $(ECO_LOGS)/7_electrical.log"
+	@$(ECO_ENV) $(ECO_OPENROAD) -exit -no_init -no_splash -threads $(ECO_THREADS) \
+	    -log $(ECO_LOGS)/7_electrical.log eco/electrical.tcl > $(ECO_LOGS)/7_electrical.console 2>&1 \
+	    || { grep -v -e STA-1212 -e STA-1111 $(ECO_LOGS)/7_electrical.console | tail -20; rm -f $@; exit 1; }
+
+$(ECO_BUILD)/eco_signoff.def $(ECO_BUILD)/eco_signoff.v: $(ECO_BUILD)/eco_signoff.odb
+
 # ------------------------------------------------------------------
 # Stream-out
 # ------------------------------------------------------------------
@@ -133,15 +147,15 @@ $(ECO_BUILD)/klayout.lyt: $(ECO_PLATFORM)/KLayout/asap7.lyt
 	    --reference-dir $(ECO_BUILD)
 
 # The macros have no layout, so they stay empty cells.
-$(ECO_BUILD)/eco_final.gds: $(ECO_BUILD)/eco_final.odb $(ECO_BUILD)/klayout.lyt
+$(ECO_BUILD)/eco_signoff.gds: $(ECO_BUILD)/eco_signoff.odb $(ECO_BUILD)/klayout.lyt
 	@mkdir -p $(ECO_LOGS)
 	GDS_ALLOW_EMPTY='fakeram.*' $(ECO_KLAYOUT) -zz \
 	    -rd design_name=albion_ota \
-	    -rd in_def=$(ECO_BUILD)/eco_final.def \
+	    -rd in_def=$(ECO_BUILD)/eco_signoff.def \
 	    -rd in_files="$(foreach vt,$(ECO_VTS),$(ECO_PLATFORM)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)" \
 	    -rd seal_file= \
 	    -rd out_file=$@ \
 	    -rd tech_file=$(ECO_BUILD)/klayout.lyt \
 	    -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/7_gds.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/7_gds.log; rm -f $@; exit 1; }
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/8_gds.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/8_gds.log; rm -f $@; exit 1; }

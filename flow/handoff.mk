@@ -14,9 +14,9 @@ HANDOFF_PYTHON   ?= python3
 # The views are handed over from the kit-update ECO's database and its sign-off run. The frozen block's views
 # come from HANDOFF_ODB=build/flow/6_final.odb, HANDOFF_V, HANDOFF_GDS and HANDOFF_REPORTS=build/signoff/albion_ota.
 ECO_BUILD        ?= $(BUILD)/eco
-HANDOFF_ODB      ?= $(ECO_BUILD)/eco_final.odb
-HANDOFF_V        ?= $(ECO_BUILD)/eco_final.v
-HANDOFF_GDS      ?= $(ECO_BUILD)/eco_final.gds
+HANDOFF_ODB      ?= $(ECO_BUILD)/eco_signoff.odb
+HANDOFF_V        ?= $(ECO_BUILD)/eco_signoff.v
+HANDOFF_GDS      ?= $(ECO_BUILD)/eco_signoff.gds
 HANDOFF_REPORTS  ?= $(BUILD)/signoff/albion_ota_eco
 HANDOFF_SPEF_DIR ?= $(HANDOFF_REPORTS)/parasitics
 

@@ -17,8 +17,8 @@ eco  = "build/eco"
 # The synthesized netlist is the frozen one: the ECO changes no function, so equivalence is judged against it.
 [files]
 synth = "$flow/1_synth.v"
-odb   = "$eco/eco_final.odb"
-gds   = "$eco/eco_final.gds"
+odb   = "$eco/eco_signoff.odb"
+gds   = "$eco/eco_signoff.gds"
 
 # ------------------------------------------------------------------
 # Corners
