@@ -150,8 +150,10 @@ record-eco: kit-eco-gds
 	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff_eco_record.log
 
 # The release bars of the ECO'd block, which is the one handed over
+# The release run writes to a folder of its own, so that the hand-off keeps reading the sign-off run's reports.
 release: kit-eco-gds
-	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) --release 2>&1 | tee $(BUILD)/signoff_release.log
+	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) --release --out $(BUILD)/signoff/release \
+	    2>&1 | tee $(BUILD)/signoff_release.log
 
 # ------------------------------------------------------------------
 # Test command of the README and CI
