@@ -1086,6 +1086,15 @@ took 12.4 ps from the worst path (the inversion lane, +43.9 to +31.5 ps),
 replacements and the ECO's repair the global-route estimate was +5.5 ps.
 The ECO on run 09 is recorded in its own run record.
 
+The ECO on run 11, routed and extracted, signed off at +27.7 ps of setup
+at SS and +2.3 ps of hold at FF. The whole update took 16.2 ps from the
+worst path (the inversion lane, +43.9 to +27.7 ps), 12.4 ps of it through
+the capacitance alone. Under the updated extraction, the replacements,
+repair and route took 3.8 ps from the inversion lane, 6.5 ps from the
+inversion control, 5.7 ps from the pilot accumulation and 7.0 ps from the
+link ports (runs/eco_run11.rst). The 40 ps kept is over what the ECO took,
+so the figure stands.
+
 ----------------------------------------------------------------------
 13  Figures set at the first synthesis
 ----------------------------------------------------------------------

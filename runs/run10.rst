@@ -9,7 +9,7 @@ delay chains of late clock gates go to a faster Vt on the routed database, in tu
 hold paths. It ran in the build folder of run 09 (runs/run09.rst) by ``make signoff`` at commit 2d0a64f. Since
 only ``flow/eco.tcl`` had changed, make redid the hold stage, the final database and the GDS and kept every stage
 up to detailed route, whose inputs were unchanged. The whole sign-off run ended in SIGNOFF PASS with the record
-check judged against run 09's figures (section 4).
+check judged against run 08's recorded figures (section 4).
 
 The stages up to global route were also built from an empty build folder in a second fresh clone at the same
 commit (2d0a64f), by ``make`` of the global-route database. Its tree and global-route reports are equal to run
@@ -98,8 +98,8 @@ ungated flops             clk_reg      82   40.9   44.0   45.5    +0.0
 port registers            clk_reg      40   43.2   44.5   45.5    +0.6
 ========================  ========  =====  =====  =====  =====  ======
 
-The gates that lay over 29 ps at SS in run 09 (11 of them over 30 ps) are listed below with their offsets before and after the trim
-(SS, ps). The own check printed::
+The gates that lay over 29 ps at SS in run 09 (11 of them over 30 ps) are listed below with their offsets before and
+after the trim (SS, ps). The own check printed::
 
     clock balance: FAIL worst gate u_coef_store/g_channel[3].u_capture_gate/u_icg +37.6 ps from the ungated mean
     of clk_main, 1 of 50 gates outside 30 ps at SS
@@ -125,7 +125,7 @@ u_inv/g_entry[30].u_entry_gate/u_icg            4       +35.2  +15.7
 ---------------------------
 
 ``make signoff`` ran ``signoff run signoff/albion_ota.toml -j 7`` whole on run 10, without ``--record``, so the
-record check compared its figures with runs/signoff.csv of run 09. It ended in::
+record check compared its figures with runs/signoff.csv, which holds run 08's. It ended in::
 
     SIGNOFF PASS albion_ota: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -154,4 +154,5 @@ The worst hold path at FF runs from ``scan_in[11]`` to the SI pin of ``u_inv/u_f
 - Channel 3's capture gate misses the clock balance bound by 7.6 ps (section 2).
 - The worst setup path still pays the skew between two leaves of the ungated tree (runs/worst_paths_run09.rst),
   which the trim does not touch.
-- The record of runs/signoff.csv holds run 09's figures, which run 10's lie within.
+- runs/signoff.csv held run 08's figures, which run 10's lie within (2 % of each figure, 2 % of the period for a
+  slack).

@@ -98,7 +98,7 @@ keep their advance of 81.3 ps at SS and 48.1 ps at FF ahead of the ungated flops
 ---------------------------
 
 ``make signoff`` ran ``signoff run signoff/albion_ota.toml -j 8`` whole on run 11, without ``--record``, so the
-record check compared its figures with runs/signoff.csv of run 09. It ended in::
+record check compared its figures with runs/signoff.csv, which held run 08's. It ended in::
 
     SIGNOFF PASS albion_ota: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -128,7 +128,8 @@ The worst setup path is run 09's, from ``u_inv/g_lane[0].u_lane/operand_2[13]`` 
 
 - The worst setup path still pays the skew between two leaves of the ungated tree, which the trim does not touch
   (runs/worst_paths_run09.rst).
-- runs/signoff.csv holds run 09's figures, which run 11's lie within.
+- runs/signoff.csv held run 08's figures, which run 11's lie within (2 % of each figure, 2 % of the period for a
+  slack); run 11's were recorded after the release run (``make record``).
 - The clone's build folder was a copy of run 10's, so synthesis to detailed route ran last in run 09's build (runs
   09 and 10). Those stages were built from an empty folder in a third clone at commit 2d0a64f up to global route,
   and its reports were equal to run 09's line for line (runs/run10.rst); its detailed route was not run.

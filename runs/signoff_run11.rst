@@ -6,8 +6,8 @@ Sign-off run on run 11
 
 ``make signoff`` at commit 83cc37c, in a fresh clone whose build folder held a copy of run 10's stages, built flow
 run 11 (runs/run11.rst) and ran ``signoff run signoff/albion_ota.toml -j 8`` whole on it, without ``--record``, so
-the record check compared the run's figures with the committed runs/signoff.csv of run 09. The run took 35 minutes
-and ended in::
+the record check compared the run's figures with the committed runs/signoff.csv, which held run 08's. The run took
+35 minutes and ended in::
 
     SIGNOFF PASS albion_ota: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -65,7 +65,7 @@ sdc          PASS     21 of 21
 constrained  PASS     19 of 19
 exceptions   PASS     3 of 3
 goals        PASS     4 of 4 (latency 14, refresh 76,565, stall 0, die 59,897 um2)
-record       PASS     18 of 18, against run 09's figures
+record       PASS     18 of 18, against run 08's figures
 lock         N/A      no lock folder beside the clone
 antenna      N/A      the kit has no antenna rules
 rebuilt      N/A      no [[rebuilt]] view is listed
