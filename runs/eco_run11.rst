@@ -39,9 +39,9 @@ Setup at SS, updated rules                 +31.5 ps                    +27.7 ps
 Hold at FF, kit's rules                    +0.6 ps                     \-
 Hold at FF, updated rules                  +3.1 ps                     +2.3 ps
 Power on the workload at TT                94.6 mW (kit's rules)       95.1 mW
-Static drop VDD / VSS                      0.40 / 0.56 % (kit's        @IR@
+Static drop VDD / VSS                      0.40 / 0.56 % (kit's        0.40 / 0.57 %
                                            rules)
-Signal wire length                         490,807 um                  492,670 um
+Signal wire length                         490,807 um                  492,673 um
 Detailed-route violations                  0                           0
 DRC (sign-off deck, sampled windows)       0                           0
 Clock gates over 30 ps at SS, worst        0, +24.3 ps                 0, +25.2 ps
@@ -133,7 +133,23 @@ of the ECO's earlier route, under which nothing failed any longer, and its recor
 runs/signoff.csv held no row of the ECO configuration. Both rows were removed (05a5d5b), and ``make record-eco``
 then ran the whole configuration with ``--record``::
 
-    @VERDICT@
+    SIGNOFF PASS albion_ota_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The record check wrote the configuration's 16 main figures to runs/signoff.csv and compared nothing in that run.
+The run's main figures are listed below.
+
+==============================  ==================================================
+Figure                          Value
+==============================  ==================================================
+Setup slack, worst              +27.7 ps (func, SS)
+Hold slack, worst               +2.3 ps (FF)
+Clock-pin slew at TT            39.6 ps (limit 60 ps)
+Port-register skew at SS        45.0 ps on ``clk_main`` (limit 58.1 ps)
+Static IR drop                  0.40 % on VDD, 0.57 % on VSS (limit 2.5 %)
+Power on the workload, TT       95.1 mW
+Signal wire length              492,673 um
+Die bounding box                59,897 um2 (goal 59,900 um2)
+==============================  ==================================================
 
 The ``[frozen]`` check passed 7 of 7 items (ports, pins, pin order, outline, clock tree, M8 and M9), and
 equivalence with the frozen synthesized netlist passed 6 of 6 items. The drc deck ran on 126 of the die's 630
