@@ -294,6 +294,10 @@ Clock balance, run 11                  Met at SS, worst gate +24.3 ps
                                        against 30 ps (block specification,
                                        section 10.2); run 09 missed it with
                                        11 of 50 gates over 30 ps
+Kit-update ECO on run 11               SIGNOFF PASS under the frozen limits
+                                       with the updated extraction; no
+                                       banned cell; setup +27.7 ps at SS
+                                       (runs/eco_run11.rst)
 =====================================  ======================================
 
 The two surviving control mutants are argued in runs/mutants.rst and count

@@ -11,8 +11,8 @@ the block. The behaviour at the ports is given in the interface
 specification.
 
 The block is one flat level, ``albion_ota``, on ASAP7 with 13
-fakeram_256x128 macros, 73,648 standard cells and 7,047 tap cells in the
-routed database of run 09. It is delivered as the views listed in the
+fakeram_256x128 macros, 73,786 standard cells and 7,047 tap cells in the
+database of the kit-update ECO on run 11. It is delivered as the views listed in the
 interface specification, section 9. The baseband chip places two copies,
 one per carrier, and must give each of them the following:
 
@@ -27,13 +27,15 @@ one per carrier, and must give each of them the following:
 
 Coordinates are given in um from the south-west corner of the die of a
 copy in orientation R0, as the flow reports them. Measured figures name
-the run that made them. Run 09 is the frozen block. The hand-off views
-are written from the database of the kit-update ECO (block specification,
-section 12), which starts from the database of run 09. The sign-off of
-the ECO requires its ports, pin shapes and order, outline, clock tree and
-M8 and M9 layers to match those of run 09, so the outline, pins and
-straps given here apply to the views. The timing, power and drop of the
-ECO's database are given in its own run record.
+the run that made them. Run 11 is the frozen block. It keeps the placement
+and routing of run 09 and differs from it only in the Vt of 22 cells (21
+clock-gate delay buffers and one flop). The hand-off views are written
+from the database of the kit-update ECO on run 11 (block specification,
+section 12), whose sign-off found its ports, pin shapes and order,
+outline, clock tree and M8 and M9 layers equal to those of run 11, so the
+outline, pins and straps given here apply to the views. The power, drop,
+wire, clock and shift figures below are those of the ECO's database
+(runs/eco_run11.rst).
 
 ----------------------------------------------------------------------
 1  Outline
@@ -96,9 +98,9 @@ widens to 3.072 um after ``plt_data[2]``, ``plt_data[8]``,
 ``plt_data[14]``, ``plt_data[20]`` and ``plt_data[26]``.
 
 These positions are set by the floorplan and were read from the routed
-database of run 09. The scan and reset group widens to 2.88 um or
-3.84 um in 13 places, so it is listed below in full, as runs of pins at
-the 0.96 um pitch.
+database of run 09, which runs 10 and 11 and the ECO keep. The scan and
+reset group widens to 2.88 um or 3.84 um in 13 places, so it is listed
+below in full, as runs of pins at the 0.96 um pitch.
 
 ==================================================  ========  ========
 Pins                                                First x   Last x
@@ -205,13 +207,13 @@ parasitics of the layout, is listed below by group.
 ==================================  ==========  ==================
 Group                               Power       Run
 ==================================  ==========  ==================
-Sequential cells                    9.34 mW     sign-off on run 09
-Combinational cells                 8.77 mW     sign-off on run 09
-Clock tree                          5.70 mW     sign-off on run 09
-Macros                              70.79 mW    sign-off on run 09
-Total                               94.60 mW    sign-off on run 09
-Leakage, included above             1.88 mW     sign-off on run 09
-Two copies                          189.2 mW    sign-off on run 09
+Sequential cells                    9.41 mW     ECO on run 11
+Combinational cells                 9.09 mW     ECO on run 11
+Clock tree                          5.80 mW     ECO on run 11
+Macros                              70.79 mW    ECO on run 11
+Total                               95.09 mW    ECO on run 11
+Leakage, included above             1.88 mW     ECO on run 11
+Two copies                          190.2 mW    ECO on run 11
 ==================================  ==========  ==================
 
 The sign-off configuration adds 3 mW to each macro on top of the power in
@@ -219,21 +221,21 @@ the macro's Liberty, so 39.0 mW of the macro figure is that allowance.
 Glitch power is not counted.
 
 The specification limits the static drop to 2.5 % of the supply on each
-rail, for the block and the chip together. The block's own share in
-run 09, at the power above and with every M9 strap held at its supply, is
-listed below. The chip's share is what remains of the limit.
+rail, for the block and the chip together. The block's own share in the
+ECO's sign-off, at the power above and with every M9 strap held at its
+supply, is listed below. The chip's share is what remains of the limit.
 
 =====  ===============  =================  ==================================  ==================  ==================
 Rail   Limit            Block              Worst point in block                Left for the chip   Run
 =====  ===============  =================  ==================================  ==================  ==================
-VDD    2.5 % (17.5 mV)  0.40 % (2.81 mV)   ``clkbuf_macro_3`` at               2.10 % (14.69 mV)   sign-off on run 09
+VDD    2.5 % (17.5 mV)  0.40 % (2.82 mV)   ``clkbuf_macro_3`` at               2.10 % (14.68 mV)   ECO on run 11
                                            (172.098, 197.910)
-VSS    2.5 % (17.5 mV)  0.56 % (3.89 mV)   ``clkbuf_6_28__f_clk_main_regs``    1.94 % (13.61 mV)   sign-off on run 09
+VSS    2.5 % (17.5 mV)  0.57 % (3.97 mV)   ``clkbuf_6_28__f_clk_main_regs``    1.93 % (13.53 mV)   ECO on run 11
                                            at (81.702, 157.680)
 =====  ===============  =================  ==================================  ==================  ==================
 
-The power and drop of the hand-off views come from the database of the
-kit-update ECO and are given in its run record.
+The frozen block of run 11 drew 94.6 mW and dropped 0.40 % on VDD and
+0.56 % on VSS in its own sign-off, with the kit's extraction.
 
 ----------------------------------------------------------------------
 4  Routing over the block
@@ -241,20 +243,20 @@ kit-update ECO and are given in its run record.
 
 Inside the block, signals are routed on M2 to M7, and the supplies use
 M1, M2, M8 and M9. The sign-off configuration holds signals to M7 and
-supplies to M9, and the routing check of run 09 found no net above
-either. The use of each layer is listed below.
+supplies to M9, and the routing check of the ECO's sign-off found no net
+above either. The use of each layer is listed below.
 
 ======  =============================================  ====================
-Layer   Use in the block                               Signal wire, run 09
+Layer   Use in the block                               Signal wire, ECO
 ======  =============================================  ====================
 M1      Follow-pin rails                               None
-M2      Follow-pin rails, signals                      151,530 um
-M3      Signals                                        176,000 um
-M4      Signals, macro pins, pins on the vertical      86,200 um
+M2      Follow-pin rails, signals                      151,750 um
+M3      Signals                                        176,409 um
+M4      Signals, macro pins, pins on the vertical      86,768 um
         edges
-M5      Signals, pins on the north and south edges     23,015 um
-M6      Signals, pins on the vertical edges            52,984 um
-M7      Signals                                        1,077 um
+M5      Signals, pins on the north and south edges     23,332 um
+M6      Signals, pins on the vertical edges            53,356 um
+M7      Signals                                        1,059 um
 M8      Horizontal supply straps, supply pins          None
 M9      Vertical supply straps, supply pins            None
 Pad     Nothing                                        None
@@ -516,7 +518,8 @@ Lockup latches             DLLx1, where a chain passes from one clock tree to
                            the other
 =========================  ====================================================
 
-The chains of run 09 are listed below. Every flop passes the shifted bit
+The chains are listed below, as stitched in run 09 and kept by runs 10
+and 11 and by the ECO. Every flop passes the shifted bit
 through its inverting output, so a chain of odd length delivers its data
 inverted at ``scan_out``.
 
@@ -530,17 +533,16 @@ Chains                          Flops            Lockup latches  Output      Run
 All                             10,147           2               -           run 09
 ==============================  ===============  ==============  ==========  ======
 
-The shift-mode figures of run 09 are listed below. The shift timing of
-the hand-off views comes from the database of the kit-update ECO and is
-given in its run record.
+The shift-mode figures of the ECO's database, from which the views are
+written, are listed below.
 
 ================================================  =============  ==================
 Figure                                            Value          Run
 ================================================  =============  ==================
-Flush of all 16 chains                            Passes over    run 09
+Flush of all 16 chains                            Passes over    ECO on run 11
                                                   731 cycles
-Worst setup slack in the shift mode, SS           +462.2 ps      sign-off on run 09
-Worst hold slack in the shift mode, FF            +1.0 ps        sign-off on run 09
+Worst setup slack in the shift mode, SS           +440.4 ps      ECO on run 11
+Worst hold slack in the shift mode, FF            +2.3 ps        ECO on run 11
 ================================================  =============  ==================
 
 The timing models describe the functional mode only. The shift mode is
@@ -594,13 +596,13 @@ Abstract with ``clk_main`` at x = 151.260    Written from the final database, so
 Abstract with the L outline                  Written. M1 to M8 are obstructed within the L only,
                                              the notch is free and every M8 and M9 strap is a
                                              pin (section 4).
-Timing, power and drop of the database       Given in the ECO's run record, not in these notes
-after the kit-update ECO
+Timing, power and drop of the database       Given in these notes (sections 3.3, 6.2 and 9) and
+after the kit-update ECO                     in the ECO's run record
 Dynamic drop and current density             Not analysed
 Slew limit at the clock and reset pins       Not set. Sign-off assumes a BUFx2_ASAP7_75t_R driver.
 Keep-out for the chip outside the die        Not derived
 DRC of the whole die                         The deck ran on 126 of the die's 630 windows in
-                                             run 09
+                                             each sign-off run
 LVS with device extraction                   Not run. The kit has no LVS deck, so the layout's
                                              wires were traced to the cells' pins.
 ===========================================  =====================================================
