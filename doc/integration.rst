@@ -382,24 +382,24 @@ reach the pin earlier than its own link registers by the same amount.
 The timing models (interface specification, section 9) give the shortest
 and the longest clock-tree path for the chip's own balancing. The clock
 figures are listed below. The tree paths and pin capacitances are those
-of timing models written from the database of run 09 as the hand-off
-writes them. The macro advance is from the clock-balance reports of
-run 09, and the other figures are from the sign-off on run 09.
+of the timing models that ``make handoff`` wrote from the ECO's database.
+The macro advance is from the ECO's clock-balance reports, and the other
+figures are from the ECO's sign-off.
 
 =================================================  ==========  ==========  ==========
-Figure, run 09                                     SS          TT          FF
+Figure, ECO on run 11                              SS          TT          FF
 =================================================  ==========  ==========  ==========
-``clk_main``, mean arrival at the registers        412.3 ps    306.2 ps    246.2 ps
-``clk_main``, tree paths in the timing models,     288.6 to    219.5 to    180.4 to
-rising edge                                        480.6 ps    359.2 ps    290.7 ps
-``clk_main``, pin capacitance                      2.83 fF     2.88 fF     2.95 fF
-``clk_main``, port-register skew (limit 58.1 ps)   46.3 ps     34.9 ps     28.3 ps
-``clk_reg``, mean arrival at the registers         69.3 ps     51.1 ps     40.7 ps
-``clk_reg``, tree paths in the timing models,      51.8 to     38.9 to     31.4 to
-rising edge                                        59.1 ps     45.2 ps     37.3 ps
-``clk_reg``, pin capacitance                       2.17 fF     2.26 fF     2.40 fF
-``clk_reg``, port-register skew                    2.5 ps      2.6 ps      2.7 ps
-Macro clocks ahead of the ungated flops, mean      81.3 ps     -           48.1 ps
+``clk_main``, mean arrival at the registers        418.3 ps    310.6 ps    249.5 ps
+``clk_main``, tree paths in the timing models,     294.0 to    223.3 to    183.4 to
+rising edge                                        488.7 ps    364.9 ps    294.9 ps
+``clk_main``, pin capacitance                      2.99 fF     3.04 fF     3.11 fF
+``clk_main``, port-register skew (limit 58.1 ps)   45.0 ps     34.3 ps     28.0 ps
+``clk_reg``, mean arrival at the registers         70.5 ps     52.0 ps     41.5 ps
+``clk_reg``, tree paths in the timing models,      52.2 to     39.2 to     31.7 to
+rising edge                                        59.8 ps     45.9 ps     37.9 ps
+``clk_reg``, pin capacitance                       2.25 fF     2.34 fF     2.48 fF
+``clk_reg``, port-register skew                    2.9 ps      3.0 ps      3.1 ps
+Macro clocks ahead of the ungated flops, mean      82.9 ps     -           48.8 ps
 =================================================  ==========  ==========  ==========
 
 The port-register skew is the largest distance of a port register's
@@ -412,15 +412,16 @@ and asks nothing of the chip.
 The macro advance is the mean arrival of the 13 macro clock pins less
 that of the ungated flops. The clock-balance reports were written at SS
 and FF only. They take the late arrival at each clock pin and put the
-ungated ``clk_main`` flops at 435.2 ps at SS and 260.7 ps at FF, so their
+ungated ``clk_main`` flops at 443.0 ps at SS and 264.7 ps at FF, so their
 arrivals differ from the mean arrival in the table.
 
 ``clk_main`` enters below the centre of the core, where the tree's root
 stands. In run 09 the trunk from the pin to the first tree buffer passes
 three repeaters and reaches that buffer at 104 ps at SS. Run 08, with the
-pin at x = 73.548, needed six repeaters and 157 ps. The clock figures of
-the hand-off views come from the database of the kit-update ECO and are
-given in its run record.
+pin at x = 73.548, needed six repeaters and 157 ps. The ECO routes the
+clock nets again with the updated capacitance, which puts the registers'
+mean arrival 7 ps later at SS than in the frozen block of run 11
+(411.2 ps).
 
 ----------------------------------------------------------------------
 7  Resets
@@ -586,13 +587,14 @@ given in the table.
 ===========================================  =====================================================
 Figure                                       State
 ===========================================  =====================================================
-``clk_main`` insertion delay and skew with   Measured in run 09 (section 6.2)
-the pin at x = 151.260
-Static drop with the pin at x = 151.260      Measured in run 09 (section 3.3)
+``clk_main`` insertion delay and skew with   Measured in run 09 and again on the ECO's
+the pin at x = 151.260                       database (section 6.2)
+Static drop with the pin at x = 151.260      Measured in run 09 and again on the ECO's
+                                             database (section 3.3)
 Abstract with ``clk_main`` at x = 151.260    Written from the final database, so every pin stands
                                              where the floorplan placed it. The abstract written
-                                             from the database of run 09 passes the hand-off's
-                                             read-back check.
+                                             from the ECO's database reads back with its 217
+                                             pins (``make handoff``).
 Abstract with the L outline                  Written. M1 to M8 are obstructed within the L only,
                                              the notch is free and every M8 and M9 strap is a
                                              pin (section 4).
