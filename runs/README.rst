@@ -44,6 +44,9 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run10.rst``: clock-gate delay chains trimmed by Vt on the routed database; one gate left over the bound.
 - ``run11.rst``: the trim lengthens the hold paths that hold it back; every gate within the bound, every own
   check passed.
+- ``eco_run11.rst``: the kit-update ECO on run 11, routed again whole, slew repair by Vt; its sign-off.
+- ``release_run11.rst``: the release run of the ECO configuration.
+- ``signoff_run11.rst``: the whole sign-off run on run 11.
 - ``eco_run09.rst``: the kit-update ECO on run 09, up to its detailed route, which did not converge.
 - ``signoff_run06.rst``, ``signoff_run08.rst`` and ``signoff_run09.rst``: the whole sign-off runs on runs 06, 08
   and 09.
