@@ -46,6 +46,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
   check passed.
 - ``eco_run11.rst``: the kit-update ECO on run 11, routed again whole, slew repair by Vt; its sign-off.
 - ``release_run11.rst``: the release run of the ECO configuration.
+- ``worst_paths_eco_run11.rst``: the worst setup path at SS and hold path at FF of the ECO'd block.
 - ``signoff_run11.rst``: the whole sign-off run on run 11.
 - ``eco_run09.rst``: the kit-update ECO on run 09, up to its detailed route, which did not converge.
 - ``signoff_run06.rst``, ``signoff_run08.rst`` and ``signoff_run09.rst``: the whole sign-off runs on runs 06, 08
