@@ -104,22 +104,22 @@ after the trim (SS, ps). The own check printed::
     clock balance: FAIL worst gate u_coef_store/g_channel[3].u_capture_gate/u_icg +37.6 ps from the ungated mean
     of clk_main, 1 of 50 gates outside 30 ps at SS
 
-==============================================  ======  =====  =====
+==============================================  ======  ======  ======
 Clock gate                                      Stages  Run 09  Run 10
-==============================================  ======  =====  =====
-u_apply/g_column[3].u_column/u_coef_gate/u_icg  3       +36.9  +19.1
-u_coef_store/g_channel[3].u_capture_gate/u_icg  3       +37.6  +37.6
-u_inv/g_entry[20].u_entry_gate/u_icg            4       +32.5  +14.2
-u_inv/g_entry[21].u_entry_gate/u_icg            4       +36.5  +18.0
-u_inv/g_entry[22].u_entry_gate/u_icg            4       +42.2  +18.6
-u_inv/g_entry[23].u_entry_gate/u_icg            4       +34.1  +15.4
-u_inv/g_entry[24].u_entry_gate/u_icg            4       +32.1  +19.5
-u_inv/g_entry[26].u_entry_gate/u_icg            4       +32.3  +19.7
-u_inv/g_entry[27].u_entry_gate/u_icg            4       +36.8  +18.1
-u_inv/g_entry[28].u_entry_gate/u_icg            4       +34.9  +16.5
-u_inv/g_entry[29].u_entry_gate/u_icg            4       +29.6  +17.1
-u_inv/g_entry[30].u_entry_gate/u_icg            4       +35.2  +15.7
-==============================================  ======  =====  =====
+==============================================  ======  ======  ======
+u_apply/g_column[3].u_column/u_coef_gate/u_icg  3       +36.9   +19.1
+u_coef_store/g_channel[3].u_capture_gate/u_icg  3       +37.6   +37.6
+u_inv/g_entry[20].u_entry_gate/u_icg            4       +32.5   +14.2
+u_inv/g_entry[21].u_entry_gate/u_icg            4       +36.5   +18.0
+u_inv/g_entry[22].u_entry_gate/u_icg            4       +42.2   +18.6
+u_inv/g_entry[23].u_entry_gate/u_icg            4       +34.1   +15.4
+u_inv/g_entry[24].u_entry_gate/u_icg            4       +32.1   +19.5
+u_inv/g_entry[26].u_entry_gate/u_icg            4       +32.3   +19.7
+u_inv/g_entry[27].u_entry_gate/u_icg            4       +36.8   +18.1
+u_inv/g_entry[28].u_entry_gate/u_icg            4       +34.9   +16.5
+u_inv/g_entry[29].u_entry_gate/u_icg            4       +29.6   +17.1
+u_inv/g_entry[30].u_entry_gate/u_icg            4       +35.2   +15.7
+==============================================  ======  ======  ======
 
 4 Sign-off and path classes
 ---------------------------
