@@ -128,10 +128,10 @@ The worst setup path is run 09's, from ``u_inv/g_lane[0].u_lane/operand_2[13]`` 
 
 - The worst setup path still pays 69 ps of skew between two leaves of the ungated tree, which the trim does not
   touch (runs/worst_paths_eco_run11.rst). A count of the 553 leaf buffers of the ungated tree on run 11's database,
-  with the flow's extraction at SS, puts 317 of them within 20 ps before their mean (435.3 ps) and 181 within 20 ps
-  after it, but 42 from 30 to 90 ps after it, the latest at 520.4 ps. A faster Vt moves a leaf buffer by a few ps,
-  so that tail needs the tree stage itself (a levelling of the ungated leaves, or their clustering), which has not
-  been tried.
+  with the flow's extraction at SS, puts 317 of them within 20 ps before their mean (435.3 ps) 181 within 20 ps
+  after it, 13 from 20 to 30 ps after it and 42 from 30 to 90 ps after it, the latest at 520.4 ps. A faster Vt moves
+  a leaf buffer by a few ps, so that tail needs the tree stage itself (a levelling of the ungated leaves, or their
+  clustering), which has not been tried.
 - runs/signoff.csv held run 08's figures, which run 11's lie within (2 % of each figure, 2 % of the period for a
   slack); run 11's were recorded after the release run (``make record``).
 - The clone's build folder was a copy of run 10's, so synthesis to detailed route ran last in run 09's build (runs
