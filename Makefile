@@ -49,6 +49,7 @@ include flow/post.mk
 include flow/handoff.mk
 include checks/reports.mk
 include tests/xcheck/xcheck.mk
+include tests/formal/formal.mk
 include eco/eco.mk
 
 signoff-early: $(PLACED_ODB)
@@ -165,7 +166,7 @@ test:
 	$(MAKE) -j 2 test-function test-flow
 
 test-function:
-	$(MAKE) model-test xcheck
+	$(MAKE) model-test xcheck formal-mutants
 	$(MAKE) signoff-function NUM_CORES=6
 
 test-flow:
