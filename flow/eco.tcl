@@ -12,7 +12,8 @@ set step    $::env(ECO_STEP)
 
 # Extraction drops the detailed router's patches from the database (run 07 lost 23,716 M2 minimum-area patches
 # so), so the swaps are planned on an extracted copy and applied here to the routed database as it was written.
-if {$step eq "apply"} {
+# The hold step applies them too, before it reads the constraints again.
+if {$step in {apply hold}} {
     read_db $results/5_route.odb
     set block [ord::get_db_block]
     set handle [open $results/5_eco_swaps.txt]
@@ -28,8 +29,10 @@ if {$step eq "apply"} {
     }
     close $handle
     puts "eco: $count cells swapped"
-    write_db $results/5_eco.odb
-    exit
+    if {$step eq "apply"} {
+        write_db $results/5_eco.odb
+        exit
+    }
 }
 
 # The flow's extraction read hold within 0.1 ps of the sign-off command's on run 06.
@@ -39,14 +42,8 @@ define_corners ss ff
 foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner ss $file }
 foreach file $::env(FAST_LIB_FILES) { read_liberty -corner ff $file }
 
-read_db $results/5_route.odb
+if {$step eq "plan"} { read_db $results/5_route.odb }
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-# Shift paths are repaired too; the sign-off modes fix scan_en.
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------
 # Parasitics
@@ -56,9 +53,22 @@ set_propagated_clock [all_clocks]
 set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 dict for {layer ohms} $via_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_eco.spef
+# A Vt swap changes no wire, so the hold step reads the plan's extraction.
+if {$step eq "plan"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $results/5_eco.spef
+}
+read_spef -corner ss $results/5_eco.spef
+read_spef -corner ff $results/5_eco.spef
+
+# The port budgets' reference register is picked from the timing when the constraints are read, so they follow
+# the parasitics. The parasitics are read once more, since the timer keeps the nets' reduced models from then on.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+# Shift paths are repaired too; the sign-off modes fix scan_en.
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 read_spef -corner ss $results/5_eco.spef
 read_spef -corner ff $results/5_eco.spef
 
@@ -74,9 +84,11 @@ proc summary {} {
     return [format "hold %.1f ps at SS, %.1f ps at FF; setup %.1f ps at SS" [hold_slack ss] [hold_slack ff] [setup_slack]]
 }
 
-set file [open $reports/5_eco.rpt w]
-puts $file "Before the ECO: [summary]"
-close $file
+if {$step eq "plan"} {
+    set file [open $reports/5_eco.rpt w]
+    puts $file "Before the ECO: [summary]"
+    close $file
+}
 puts "before eco: [summary]"
 
 # ------------------------------------------------------------------
@@ -304,8 +316,8 @@ proc gate_table {} {
 # Vt swaps on short hold paths
 # ------------------------------------------------------------------
 
-# Each hold path short of the margin gets its cells swapped to a slower Vt, from the endpoint back, while the
-# worst setup slack does not fall below where it stood and 40 ps.
+# Each hold path short of the margin gets its cells swapped to a slower Vt, from the endpoint back and its capture
+# flop last, while the worst setup slack does not fall below where it stood and 40 ps.
 proc hold_pass {} {
     global block eco_hold_margin swaps
     set total 0
@@ -322,6 +334,13 @@ proc hold_pass {} {
                     if {[get_property $pin is_register_clock]} break
                     if {[get_property $pin direction] ne "output"} continue
                     lappend names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+                }
+                # A path from a port may have no data cell left to slow, and a slower capture flop needs less
+                # hold (an SDFHx1 SI pin 2.7 ps less at FF from LVT to RVT), so the capture flop comes last.
+                set endpoint [get_property $path_end endpoint]
+                if {![get_property $endpoint is_port]} {
+                    set capture [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+                    if {![[$capture getMaster] isBlock]} { lappend names [$capture getName] }
                 }
                 lappend paths $names
             }
@@ -352,6 +371,34 @@ proc hold_pass {} {
         if {!$changed} break
     }
     return $total
+}
+
+# ------------------------------------------------------------------
+# Hold on the constraints read again
+# ------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean clock arrival, which at_mean_arrival picks from the
+# timing when the constraints are read. Up to fc1ad93 they were read before the parasitics, and in the clean build
+# at that commit a scan_in path that the plan read at 3.2 ps failed the sign-off at -1.1 ps at FF. They now follow
+# the parasitics, and the hold step reads them again once the trim has moved the mean and repairs what is short.
+if {$step eq "hold"} {
+    set swaps {}
+    set held [hold_pass]
+    set short [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+    puts "after hold step: $held cells to a slower Vt; [summary]; $short endpoints below zero hold"
+
+    set file [open $reports/5_eco.rpt a]
+    puts $file "Hold step on the constraints read again: $held cells swapped to a slower Vt; [summary];\
+                $short endpoints below zero hold"
+    dict for {name change} $swaps { puts $file [format "%-60s %s" $name $change] }
+    puts $file ""
+    close $file
+    report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $reports/5_eco.rpt
+
+    set handle [open $results/5_eco_swaps.txt a]
+    dict for {name change} $swaps { puts $handle [list $name [lindex $change 1]] }
+    close $handle
+    exit
 }
 
 # ------------------------------------------------------------------

@@ -102,6 +102,9 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/digest/eco.sha 
 	@echo "openroad flow/eco.tcl (plan) > $(POST_LOGS)/5_eco.log"
 	@ECO_STEP=plan $(OPENROAD) -log $(POST_LOGS)/5_eco.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $(POST_LOGS)/5_eco.log; exit 1; }
+	@echo "openroad flow/eco.tcl (hold) > $(POST_LOGS)/5_eco_hold.log"
+	@ECO_STEP=hold $(OPENROAD) -log $(POST_LOGS)/5_eco_hold.log flow/eco.tcl > /dev/null \
+	    || { tail -20 $(POST_LOGS)/5_eco_hold.log; exit 1; }
 	@echo "openroad flow/eco.tcl (apply) > $(POST_LOGS)/5_eco_apply.log"
 	@ECO_STEP=apply $(OPENROAD) -log $(POST_LOGS)/5_eco_apply.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $(POST_LOGS)/5_eco_apply.log; exit 1; }
