@@ -14,7 +14,7 @@ export TMPDIR ?= /tmp
 .PHONY: all test bench cases model-test xcheck unit signoff-function signoff-early signoff \
         floorplan-check own-checks scan-flush slvt-share utilization handoff picture picture-eco clean record-eco release \
         record test-function test-flow clock-balance path-classes reports signoff-eco signoff-eco-run \
-        banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance eco-own-checks
+        banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance eco-path-skew eco-own-checks
 
 all: place
 
@@ -80,8 +80,9 @@ picture: $(FLOW_BUILD)/6_final.odb
 picture-eco: $(ECO_BUILD)/eco_signoff.odb
 	openroad -python -no_splash -exit flow/picture.py $(ECO_BUILD)/eco_signoff.odb doc/img/albion_ota_eco.png
 
-# The clock balance is read from the sign-off command's parasitics, so it runs after the command.
-own-checks: xcheck scan-flush slvt-share utilization floorplan-check clock-balance
+# The clock balance and the skew of the worst paths are read from the sign-off command's parasitics, so they run
+# after the command.
+own-checks: xcheck scan-flush slvt-share utilization floorplan-check clock-balance path-skew
 
 # ------------------------------------------------------------------
 # Own checks of the kit-update ECO
@@ -108,7 +109,10 @@ eco-xcheck: $(ECO_BUILD)/eco_signoff.odb
 eco-clock-balance:
 	$(MAKE) clock-balance $(ECO_REPORT_ARGS)
 
-eco-own-checks: banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance
+eco-path-skew:
+	$(MAKE) path-skew $(ECO_REPORT_ARGS)
+
+eco-own-checks: banned-cells eco-slvt-share eco-scan-flush eco-xcheck eco-clock-balance eco-path-skew
 
 # ------------------------------------------------------------------
 # Whole sign-off from a clean checkout to GDS
@@ -166,7 +170,7 @@ test:
 	$(MAKE) -j 2 test-function test-flow
 
 test-function:
-	$(MAKE) model-test xcheck formal-mutants
+	$(MAKE) model-test xcheck formal-mutants path-skew-selftest
 	$(MAKE) signoff-function NUM_CORES=6
 
 test-flow:
