@@ -903,6 +903,17 @@ SS. The check reports the minimum, mean and maximum arrival of every sink
 group (ungated flops, the flops behind each gate, the macro clock pins and
 the port registers) and fails where a gate's mean lies outside the bound.
 
+The same bound holds for the skew that a near-critical path pays. A second
+check reads, for every register endpoint of ``clk_main`` whose worst setup
+path has less than 150 ps of slack at SS, the late arrival at the launching
+and at the capturing clock pin, and fails where the first exceeds the second
+by more than 30 ps. Both are read at the same derating, so the OCV of the
+branches that the two pins do not share stays in the slack, as in the table
+of section 11.1. Paths with more slack are reported and not judged. On
+run 11 after the ECO, the 406 paths under 150 ps paid at most 28.2 ps, while
+paths with more than 800 ps of slack, in the register block and from the
+pilot accumulator into the inversion engine, paid up to 85 ps.
+
 Run 09 missed the bound. The flow levels the gates on the placed design,
 where clock wires are estimated with the RC of M5. After routing and
 extraction the ungated flops arrived 50 ps earlier than that estimate

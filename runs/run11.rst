@@ -126,8 +126,10 @@ The worst setup path is run 09's, from ``u_inv/g_lane[0].u_lane/operand_2[13]`` 
 5 Not done
 ----------
 
-- The worst setup path still pays 69 ps of skew between two leaves of the ungated tree, which the trim does not
-  touch (runs/worst_paths_eco_run11.rst). A count of the 553 leaf buffers of the ungated tree on run 11's database,
+- The worst setup path was said to pay 69 ps of skew between two leaves of the ungated tree. That figure set the
+  launch clock's late arrival against the capture clock's early arrival; at one derating the two leaves differ by
+  15.5 ps after the ECO (runs/worst_paths_eco_run11.rst, corrected), and ``make path-skew`` later found every
+  path under 150 ps of slack within 28.2 ps (runs/run12.rst). A count of the 553 leaf buffers of the ungated tree on run 11's database,
   with the flow's extraction at SS, puts 317 of them within 20 ps before their mean (435.3 ps) 181 within 20 ps
   after it, 13 from 20 to 30 ps after it and 42 from 30 to 90 ps after it, the latest at 520.4 ps. A faster Vt moves
   a leaf buffer by a few ps, so that tail needs the tree stage itself (a levelling of the ungated leaves, or their

@@ -11,8 +11,11 @@ extraction. Cut by hand from those reports after commit 5b1d65d; the path lines 
 The worst register-to-register path of ``clk_main`` runs inside the inversion lane, as in runs 09 to 11. The
 launching flop, ``u_inv/g_lane[0].u_lane/operand_2[13]``, hangs on leaf ``clkbuf_leaf_485`` of the ungated tree at
 447.3 ps and the capturing one, ``product_2_high[35]``, on leaf ``clkbuf_leaf_449`` at 378.3 ps (1540.9 less the
-period), so the path pays 69.0 ps of skew between two ungated leaves, more than the 30 ps that the plan allows a
-gate against the ungated mean (plan, section 10.2). The levelling and the trim act on the clock gates only.
+period). The 69.0 ps between these two figures is not the skew: the first is the launch clock's late arrival and
+the second the capture clock's early arrival, each under its own derate, and the 22.5 ps of reconvergence credit
+is left out. Read at one derating (both late), the capture clock pin arrives at 431.9 ps, so the two leaves differ
+by 15.5 ps, within the plan's 30 ps (plan, section 10.2). ``make path-skew`` holds every near-critical path to that
+bound (runs/run12.rst).
 
 ::
 

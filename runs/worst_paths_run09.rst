@@ -8,7 +8,8 @@ The two paths below are copied unedited from the sign-off command's timing repor
 -------------
 
 The worst setup path lies in the inversion lane's second multiplier stage. Both flops are on the ungated tree,
-and the capture clock arrives 69 ps before the launch clock.
+and the capture clock's early arrival lies 69 ps before the launch clock's late arrival. Most of that is the OCV
+derate of the branches that the two do not share, not skew (runs/worst_paths_eco_run11.rst).
 
 ::
 
