@@ -1,0 +1,76 @@
+Run 12: the whole block from an empty build folder
+===================================================
+
+1 Build
+-------
+
+Run 12 is ``make signoff`` at commit fc1ad93 in a fresh clone with an empty build folder, on eight threads. Every
+stage was built anew. The table below gives the time at which each stage's database was written (UTC, 26 December,
+make started at 10:22).
+
+==========================  ======
+Stage                       Done
+==========================  ======
+Synthesis                   10:24
+Floorplan and scan swap     10:25
+Global placement            10:35
+Detailed placement, stitch  10:38
+Clock tree and repair       10:53
+Global route                10:57
+Detailed route              12:18
+Hold and trim stage         12:21
+Final database, GDS         12:24
+Sign-off run                13:04
+Own checks                  13:07
+==========================  ======
+
+2 Sign-off of the frozen block
+------------------------------
+
+The whole sign-off run ended in SIGNOFF FAIL: 28 checks passed and one failed, ``slack``, on hold at FF. The record
+check was judged against runs/signoff.csv and passed (18 of 18), and every own check passed. The table below sets
+run 12 against run 11, which had reused run 09's routed database.
+
+=======================================  ====================  ====================
+Figure                                   Run 11                Run 12
+=======================================  ====================  ====================
+Setup WNS at SS, sign-off                +43.9 ps              +51.1 ps
+Hold at SS / FF, sign-off                +13.1 / +0.6 ps       +9.5 / -1.1 ps
+Clock balance, worst gate at SS          +24.3 ps              +23.2 ps
+Port-register skew at SS                 45.2 ps               45.6 ps
+Power on the workload at TT, sign-off    94.6 mW               94.6 mW
+Static drop, worst rail                  0.56 %                0.56 %
+Signal wire length                       490,807 um            490,725 um
+Standard cells placed                    73,648                73,648
+=======================================  ====================  ====================
+
+The stages up to global route repeat run 09's (runs/run10.rst), but the detailed route did not, so the wires, and
+with them the slacks, moved by a few ps.
+
+3 Hold miss and its fix
+-----------------------
+
+The failing path runs from ``scan_in[11]`` through one hold buffer, already RVT, into the SI pin of
+``u_inv/u_format/low_re[7]``, whose leaf clocks it 37 ps after the port budgets' reference register at FF. The
+flow's hold stage had read this path at +3.2 ps, over its 3 ps margin, so it left it alone. That stage read the
+constraints before the parasitics, and ``at_mean_arrival`` picks the reference register from the timing at that
+moment, so the stage timed the port paths from another register than the sign-off, which reads the parasitics
+first.
+
+Commit ac11578 changes the stage (flow/eco.tcl) in three ways. The constraints are read after the parasitics, a
+second session reads them again once the trim has moved the mean clock arrival, and a short hold path whose data
+cells are all RVT gets a slower capture flop. On run 12's routed database the stage then read the path at -0.2 ps
+and repaired it with an RVT capture flop, to +2.7 ps at FF by its own extraction.
+
+4 Sign-off after the fix
+------------------------
+
+The sign-off of both configurations continues at commit a3c62c5 in a second clone whose build folder holds run
+12's stages up to the routed database, so the hold stage, the final database and everything after them are built
+again. Its results follow in this section once the run has ended.
+
+5 Not done
+----------
+
+- Run 12's ECO was stopped in its detailed route when the hold miss had been found, since its input was to change.
+- No single run has yet gone from an empty build folder to the sign-off of both configurations.
