@@ -136,7 +136,12 @@ $(ECO_BUILD)/eco_signoff.def $(ECO_BUILD)/eco_signoff.v: $(ECO_BUILD)/eco_signof
 
 # As in flow/post.mk. The layer file's LEF paths count from the DEF's folder, so the ECO gets a layer file of its
 # own, written for its folder.
-$(ECO_BUILD)/klayout.lyt: $(ECO_PLATFORM)/KLayout/asap7.lyt
+# Written again when the build folder moves, since it names the LEFs relative to it (flow/post.mk)
+$(ECO_BUILD)/digest/lyt.sha: eco-force
+	@mkdir -p $(@D)
+	@echo "$(abspath $(ECO_BUILD))" | cmp -s - $@ || echo "$(abspath $(ECO_BUILD))" > $@
+
+$(ECO_BUILD)/klayout.lyt: $(ECO_PLATFORM)/KLayout/asap7.lyt $(ECO_BUILD)/digest/lyt.sha
 	@mkdir -p $(@D)
 	$(ECO_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $< \

@@ -121,7 +121,13 @@ $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(
 # ------------------------------------------------------------------
 
 # LEF paths in the layer file count from the DEF's folder, or the GDS loses its vias.
-$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The technology file names the LEFs relative to the build folder, so it is written again, and the GDS after it,
+# when the build folder moves. A build folder copied to another depth streamed a GDS without its vias (run 12).
+$(FLOW_BUILD)/digest/lyt.sha: FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(FLOW_BUILD))" | cmp -s - $@ || echo "$(abspath $(FLOW_BUILD))" > $@
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_BUILD)/digest/lyt.sha
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $< \
 	    --output $@ \
