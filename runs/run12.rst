@@ -65,12 +65,51 @@ and repaired it with an RVT capture flop, to +2.7 ps at FF by its own extraction
 4 Sign-off after the fix
 ------------------------
 
-The sign-off of both configurations continues at commit a3c62c5 in a second clone whose build folder holds run
-12's stages up to the routed database, so the hold stage, the final database and everything after them are built
-again. Its results follow in this section once the run has ended.
+The sign-off continued at commit a3c62c5 (``make signoff``) in a second clone whose build folder was a copy of run
+12's, with the hold stage's output taken out. Make kept the stages up to the routed database, whose inputs had not
+changed, and built the hold stage, the final database, the GDS and everything after them. The hold stage printed::
+
+    after eco: 20 chain buffers faster, 4 cells slower; hold 13.9 ps at SS, 2.5 ps at FF; setup 51.1 ps at SS; 0 endpoints below zero hold
+    after hold step: 0 cells to a slower Vt; hold 12.7 ps at SS, 2.7 ps at FF; setup 51.1 ps at SS; 0 endpoints below zero hold
+
+That clone had been made in another folder and moved before the run, and the copied ``klayout.lyt`` names the
+LEFs relative to the build folder, so the first GDS lost the technology LEF's vias (with warnings only). The
+whole sign-off run in ``make signoff`` therefore failed lvs and drc on the GDS (27 passed), and its every other
+check passed, slack included. The GDS was streamed again in place, and the frozen configuration's whole sign-off
+run was repeated alone (``signoff run signoff/albion_ota.toml --out build/signoff/frozen_rerun``). It ended in
+SIGNOFF PASS, 29 passed, with the lock compared and the record check judged. Commit 8a61eac makes the flow and
+the ECO write the technology file again when the build folder moves.
+
+The table below gives the frozen block's figures from that run, and the own checks of ``make signoff``, which
+read the first run's parasitics (the same extraction, since only the GDS differed).
+
+=======================================  ====================
+Figure                                   Run 12 after the fix
+=======================================  ====================
+Sign-off verdict                         SIGNOFF PASS, 29 passed
+Setup WNS at SS                          +51.1 ps
+Hold at SS / TT / FF                     +9.5 / +10.2 / +1.6 ps
+Port-register skew at SS                 45.6 ps
+Clock-pin slew at TT                     37.7 ps
+Power on the workload at TT              94.6 mW
+Static drop, worst rail                  0.56 %
+Signal wire length                       490,725 um
+Standard cells placed                    73,648
+Clock balance, worst gate at SS / FF     +23.2 / +17.9 ps
+Path skew, paths under 150 ps of slack   141, worst +28.9 ps
+SLVT share                               20.12 %
+Scan flush                               16 chains, passed
+=======================================  ====================
+
+The worst setup path at SS runs in the inversion lane, from ``operand_1[3]`` to ``product_1_low[34]``
+(+51.1 ps), and the worst hold path at FF is the repaired one from ``scan_in[11]`` (+1.6 ps). Every path class
+keeps more than the plan's 40 ps for the kit update at SS (inversion lane +51.1 ps, inversion control +106.0 ps,
+pilot accumulation +131.0 ps, link ports +131.6 ps, coefficient read +296.2 ps).
 
 5 Not done
 ----------
 
 - Run 12's ECO was stopped in its detailed route when the hold miss had been found, since its input was to change.
-- No single run has yet gone from an empty build folder to the sign-off of both configurations.
+- No single run has yet gone from an empty build folder to the sign-off of both configurations: run 12 was built
+  from empty at fc1ad93, and its sign-off at a3c62c5 reused its routed database and repeated the frozen sign-off
+  after the GDS was streamed again.
