@@ -300,7 +300,9 @@ Kit-update ECO on run 11               SIGNOFF PASS under the frozen limits
                                        (runs/eco_run11.rst)
 =====================================  ======================================
 
-The two surviving control mutants are argued in runs/mutants.rst and count
-as misses. R1's placement rule is held by no region or check. The plan was
+The two surviving control mutants are proved unobservable at the
+inversion engine's outputs by ``make formal-mutants`` (runs/mutants.rst).
+The sign-off command still counts them as survivors, and they stay listed
+as misses of its mutant bar. R1's placement rule is held by no region or check. The plan was
 amended to the place that the placer chooses, and the coefficient read's
 margin there is shown by the path-class reports of runs 09 and 11.
