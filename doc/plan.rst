@@ -1106,6 +1106,14 @@ inversion control, 5.7 ps from the pilot accumulation and 7.0 ps from the
 link ports (runs/eco_run11.rst). The 40 ps kept is over what the ECO took,
 so the figure stands.
 
+The ECO on run 12, whose frozen block has +51.1 ps of setup at SS, signed
+off at +24.5 ps and +3.6 ps of hold at FF. The whole update took 26.6 ps
+from the worst path (the inversion lane), 13.1 ps of it through the
+capacitance alone on the flow's extraction, and 24.5 ps from the inversion
+control, 28.0 ps from the pilot accumulation and 8.1 ps from the link ports
+(runs/eco_run12.rst). That is more than on run 11 but still under the
+40 ps kept, so the figure stands.
+
 ----------------------------------------------------------------------
 13  Figures set at the first synthesis
 ----------------------------------------------------------------------
