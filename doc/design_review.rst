@@ -274,8 +274,9 @@ The findings, their severity and their fixes are listed in the table below.
 
 The results of the checks named above are listed below. The bench,
 coverage and mutant figures come from the sign-off command on the frozen
-RTL (commit f8fd408), and the layout figures from the whole sign-off run
-on flow run 11 (runs/signoff_run11.rst).
+RTL (commit f8fd408), and the layout figures from the whole sign-off runs
+on flow run 12 and its ECO at commit a3c62c5 (runs/run12.rst,
+runs/eco_run12.rst).
 
 =====================================  ======================================
 Check                                  Result
@@ -284,25 +285,27 @@ Sign-off bench check, 12 bench runs    All pass
 Workload figures                       latency_cycles 14, refresh_cycles
                                        76,565, stall_cycles 0
 Mutants caught, general                30 of 30
-Mutants caught, control                18 of 20
+Mutants caught, control                18 of 20; the other two proved
+                                       unobservable
 Line coverage                          99.3 %
 Branch coverage                        97.1 %
-Floorplan check, run 11                Pass, 16 chains
-Setup and hold, run 11                 Met at SS, TT and FF in both modes
-Routing, LVS, IR drop, run 11          Pass
-Clock balance, run 11                  Met at SS, worst gate +24.3 ps
+Floorplan check, run 12                Pass, 16 chains
+Setup and hold, run 12                 Met at SS, TT and FF in both modes
+Routing, LVS, IR drop, run 12          Pass
+Clock balance, run 12                  Met at SS, worst gate +23.2 ps
                                        against 30 ps (block specification,
                                        section 10.2); run 09 missed it with
                                        11 of 50 gates over 30 ps
-Kit-update ECO on run 11               SIGNOFF PASS under the frozen limits
+Skew on paths under 150 ps of slack    Met, +28.9 ps worst (run 12) and
+                                       +29.0 ps (ECO) against 30 ps
+Kit-update ECO on run 12               SIGNOFF PASS under the frozen limits
                                        with the updated extraction; no
-                                       banned cell; setup +27.7 ps at SS
-                                       (runs/eco_run11.rst)
+                                       banned cell; setup +24.5 ps at SS
 =====================================  ======================================
 
 The two surviving control mutants are proved unobservable at the
 inversion engine's outputs by ``make formal-mutants`` (runs/mutants.rst).
 The sign-off command still counts them as survivors, and they stay listed
-as misses of its mutant bar. R1's placement rule is held by no region or check. The plan was
-amended to the place that the placer chooses, and the coefficient read's
+as misses of its mutant bar. R1's placement rule is held by no region or
+check. The plan was amended to the place that the placer chooses, and the coefficient read's
 margin there is shown by the path-class reports of runs 09 and 11.
