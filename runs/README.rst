@@ -44,6 +44,11 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run10.rst``: clock-gate delay chains trimmed by Vt on the routed database; one gate left over the bound.
 - ``run11.rst``: the trim lengthens the hold paths that hold it back; every gate within the bound, every own
   check passed.
+- ``run12.rst``: the whole block built from an empty build folder; its hold miss at FF, the fixed hold stage, and
+  the sign-off of both configurations on its routed database.
+- ``eco_run12.rst``: the kit-update ECO on run 12 and its sign-off (release 1.0).
+- ``release_run12.rst``: the release run of the ECO configuration on run 12.
+- ``tree_trial_run12.rst``: a trial that levelled the ungated tree's leaves, not adopted.
 - ``eco_run11.rst``: the kit-update ECO on run 11, routed again whole, slew repair by Vt; its sign-off.
 - ``release_run11.rst``: the release run of the ECO configuration.
 - ``worst_paths_eco_run11.rst``: the worst setup path at SS and hold path at FF of the ECO'd block.
@@ -63,3 +68,7 @@ figures equal those of run 02, so it has no record of its own.
 
 ``synth_cells.rst`` holds the cell count of each unit from the latest synthesis. It is written by
 ``flow/count_cells.tcl`` at the end of ``make synth``.
+
+``own_checks.txt`` and ``eco_own_checks.txt`` hold the verdict lines of the own checks of the frozen and of the
+ECO'd block, written by ``make signoff`` (run 12's are committed). ``signoff.csv`` holds the figures that the
+sign-off command's record check compares with, written by ``make record`` and ``make record-eco``.
