@@ -106,6 +106,54 @@ The worst setup path at SS runs in the inversion lane, from ``operand_1[3]`` to 
 keeps more than the plan's 40 ps for the kit update at SS (inversion lane +51.1 ps, inversion control +106.0 ps,
 pilot accumulation +131.0 ps, link ports +131.6 ps, coefficient read +296.2 ps).
 
+``make signoff`` then ran the ECO and the whole run of the ECO configuration, which ended in SIGNOFF PASS with 30
+checks passed, and the ECO's own checks, which all passed (runs/eco_run12.rst). The target itself ended with an
+error, since it still read the verdict of the first frozen run. Its own checks read that run's parasitics, which
+the GDS does not affect.
+
+The latency of each sink group is listed below, from the clock-balance reports of ``make signoff``
+(``checks/clock_balance.py`` on the sign-off parasitics, late arrivals in ps), for the frozen block at SS and FF
+and for the ECO'd block at SS.
+
+Frozen block at SS:
+
+========================  ========  =====  =====  =====  =====  ======
+Group                     Clock     Count    Min   Mean    Max  Offset
+========================  ========  =====  =====  =====  =====  ======
+ungated flops             clk_main   6564  389.6  435.6  521.4    +0.0
+flops behind clock gates  clk_main   3507  419.1  449.1  516.6   +13.4
+macro clock pins          clk_main     13  326.9  353.7  389.6   -81.9
+port registers            clk_main    120  389.6  424.9  453.8   -10.7
+ungated flops             clk_reg      82   73.2   75.9   77.4    +0.0
+port registers            clk_reg      40   75.4   76.4   77.4    +0.5
+========================  ========  =====  =====  =====  =====  ======
+
+Frozen block at FF:
+
+========================  ========  =====  =====  =====  =====  ======
+Group                     Clock     Count    Min   Mean    Max  Offset
+========================  ========  =====  =====  =====  =====  ======
+ungated flops             clk_main   6564  231.6  261.0  312.5    +0.0
+flops behind clock gates  clk_main   3507  244.3  265.7  302.0    +4.7
+macro clock pins          clk_main     13  200.6  212.6  234.2   -48.4
+port registers            clk_main    120  231.6  254.6  273.8    -6.4
+ungated flops             clk_reg      82   41.7   44.6   46.1    +0.0
+port registers            clk_reg      40   43.9   45.1   46.0    +0.5
+========================  ========  =====  =====  =====  =====  ======
+
+ECO'd block at SS:
+
+========================  ========  =====  =====  =====  =====  ======
+Group                     Clock     Count    Min   Mean    Max  Offset
+========================  ========  =====  =====  =====  =====  ======
+ungated flops             clk_main   6564  396.3  442.3  529.5    +0.0
+flops behind clock gates  clk_main   3507  428.0  457.1  529.2   +14.8
+macro clock pins          clk_main     13  333.2  359.7  396.0   -82.5
+port registers            clk_main    120  396.3  431.6  460.0   -10.6
+ungated flops             clk_reg      82   73.9   76.7   78.1    +0.0
+port registers            clk_reg      40   76.1   77.1   78.1    +0.5
+========================  ========  =====  =====  =====  =====  ======
+
 5 Not done
 ----------
 
