@@ -402,7 +402,9 @@ Macro clocks ahead of the ungated flops, mean      82.5 ps     -           48.7 
 
 The port-register skew is the largest distance of a port register's
 clock from the mean arrival, over the 152 port registers of ``clk_main``
-and the 74 of ``clk_reg``. The macro clock pins hang on the register tree
+and the 74 of ``clk_reg`` that the sign-off's port-skew check counts. The
+clock-balance reports count 120 and 40, from their own list of link
+ports. The macro clock pins hang on the register tree
 with their arrival advanced, to give the macros the hold they need at
 their inputs (block specification, section 10). The advance is internal
 and asks nothing of the chip.
