@@ -403,8 +403,17 @@ Macro clocks ahead of the ungated flops, mean      82.5 ps     -           48.7 
 The port-register skew is the largest distance of a port register's
 clock from the mean arrival, over the 152 port registers of ``clk_main``
 and the 74 of ``clk_reg`` that the sign-off's port-skew check counts. The
-clock-balance reports count 120 and 40, from their own list of link
-ports. The macro clock pins hang on the register tree
+clock-balance reports count 120 and 40. The two lists were compared
+register by register on the frozen database of run 12, with the timer's
+fan-in and fan-out of the data ports: 226 registers lie one timing stage
+from a data port (scan ports too), 152 on ``clk_main`` and 74 on
+``clk_reg``, the sign-off's counts, and the clock-balance reports' 160
+all lie among them. Those reports take the registers on the worst
+functional path of each link port, so they leave out 66: 15 of the 16
+registers behind ``scan_in`` and 15 of the 16 ahead of ``scan_out`` (the
+16th of each also meets a pilot input and is counted), the 32 ahead of
+``reg_rdata``, 2 ahead of ``reg_ack``, and 2 ahead of ``tgt_ready`` and
+``plt_ready``. The macro clock pins hang on the register tree
 with their arrival advanced, to give the macros the hold they need at
 their inputs (block specification, section 10). The advance is internal
 and asks nothing of the chip.
