@@ -10,7 +10,9 @@ parasitics up to detailed placement and propagated clocks after the tree. Area i
 macros and taps, and cells count every placed standard cell, taps included. A dash marks a figure that the run's
 last stage does not measure. The DRC column gives the detailed router's violations after its last finished
 iteration, where it ran. Runs 01 to 03 ran on scripts that had not landed yet; the commit column gives the RTL
-they ran on, and the scripts landed in 2dd26d9 as run 03 used them.
+they ran on, and the scripts landed in 2dd26d9 as run 03 used them. Run 12's hold figure is that of its first
+sign-off; with the hold stage fixed (a3c62c5) on the same routed database, hold at FF was +1.6 ps. The area and
+cell counts of run 12 were counted on that fixed database.
 
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area um2  Cells
@@ -26,6 +28,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 09   2026-12-25  42f552b  GDS, sign-off   +43.9     0         +1.0       0         0       10,403    80,695
 10   2026-12-26  2d0a64f  GDS, sign-off   +43.9     0         +0.2       0         0       10,403    80,695
 11   2026-12-26  83cc37c  GDS, sign-off   +43.9     0         +0.6       0         0       10,403    80,695
+12   2026-12-26  fc1ad93  GDS, sign-off   +51.1     0         -1.1       0         0       10,403    80,695
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
