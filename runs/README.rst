@@ -29,6 +29,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 10   2026-12-26  2d0a64f  GDS, sign-off   +43.9     0         +0.2       0         0       10,403    80,695
 11   2026-12-26  83cc37c  GDS, sign-off   +43.9     0         +0.6       0         0       10,403    80,695
 12   2026-12-26  fc1ad93  GDS, sign-off   +51.1     0         -1.1       0         0       10,403    80,695
+13   2026-12-26  ad2b5d4  GDS, sign-off   +44.0     0         +3.4       0         0       10,403    80,695
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -49,7 +50,10 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
   check passed.
 - ``run12.rst``: the whole block built from an empty build folder; its hold miss at FF, the fixed hold stage, and
   the sign-off of both configurations on its routed database.
-- ``eco_run12.rst``: the kit-update ECO on run 12 and its sign-off (release 1.0).
+- ``run13.rst``: both configurations built and signed off by one ``make signoff`` from an empty build folder, and
+  where it departs from run 12.
+- ``eco_run13.rst``: the kit-update ECO on run 13 and its sign-off (release 1.0).
+- ``eco_run12.rst``: the kit-update ECO on run 12 and its sign-off.
 - ``release_run12.rst``: the release run of the ECO configuration on run 12.
 - ``worst_paths_eco_run12.rst``: the worst setup path at SS and hold path at FF of the ECO'd block of release 1.0.
 - ``tree_trial_run12.rst``: a trial that levelled the ungated tree's leaves, not adopted.
@@ -74,5 +78,5 @@ figures equal those of run 02, so it has no record of its own.
 ``flow/count_cells.tcl`` at the end of ``make synth``.
 
 ``own_checks.txt`` and ``eco_own_checks.txt`` hold the verdict lines of the own checks of the frozen and of the
-ECO'd block, written by ``make signoff`` (run 12's are committed). ``signoff.csv`` holds the figures that the
+ECO'd block, written by ``make signoff`` (run 13's are committed). ``signoff.csv`` holds the figures that the
 sign-off command's record check compares with, written by ``make record`` and ``make record-eco``.
