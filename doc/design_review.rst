@@ -275,8 +275,8 @@ The findings, their severity and their fixes are listed in the table below.
 The results of the checks named above are listed below. The bench,
 coverage and mutant figures come from the sign-off command on the frozen
 RTL (commit f8fd408), and the layout figures from the whole sign-off runs
-on flow run 12 and its ECO at commit a3c62c5 (runs/run12.rst,
-runs/eco_run12.rst).
+on flow run 13 and its ECO, both from one ``make signoff`` at commit
+ad2b5d4 from an empty build folder (runs/run13.rst, runs/eco_run13.rst).
 
 =====================================  ======================================
 Check                                  Result
@@ -289,18 +289,18 @@ Mutants caught, control                18 of 20; the other two proved
                                        unobservable
 Line coverage                          99.3 %
 Branch coverage                        97.1 %
-Floorplan check, run 12                Pass, 16 chains
-Setup and hold, run 12                 Met at SS, TT and FF in both modes
-Routing, LVS, IR drop, run 12          Pass
-Clock balance, run 12                  Met at SS, worst gate +23.2 ps
+Floorplan check, run 13                Pass, 16 chains
+Setup and hold, run 13                 Met at SS, TT and FF in both modes
+Routing, LVS, IR drop, run 13          Pass
+Clock balance, run 13                  Met at SS, worst gate +24.0 ps
                                        against 30 ps (block specification,
                                        section 10.2); run 09 missed it with
                                        11 of 50 gates over 30 ps
-Skew on paths under 150 ps of slack    Met, +28.9 ps worst (run 12) and
-                                       +29.0 ps (ECO) against 30 ps
-Kit-update ECO on run 12               SIGNOFF PASS under the frozen limits
+Skew on paths under 150 ps of slack    Met, +28.3 ps worst (run 13) and
+                                       +28.2 ps (ECO) against 30 ps
+Kit-update ECO on run 13               SIGNOFF PASS under the frozen limits
                                        with the updated extraction; no
-                                       banned cell; setup +24.5 ps at SS
+                                       banned cell; setup +27.3 ps at SS
 =====================================  ======================================
 
 The two surviving control mutants are proved unobservable at the

@@ -12,7 +12,7 @@ specification.
 
 The block is one flat level, ``albion_ota``, on ASAP7 with 13
 fakeram_256x128 macros, 73,786 standard cells and 7,047 tap cells in the
-database of the kit-update ECO on run 12. It is delivered as the views listed in the
+database of the kit-update ECO on run 13. It is delivered as the views listed in the
 interface specification, section 9. The baseband chip places two copies,
 one per carrier, and must give each of them the following:
 
@@ -27,13 +27,13 @@ one per carrier, and must give each of them the following:
 
 Coordinates are given in um from the south-west corner of the die of a
 copy in orientation R0, as the flow reports them. Measured figures name
-the run that made them. Run 12 is the frozen block, built from an empty
+the run that made them. Run 13 is the frozen block, built from an empty
 build folder. The hand-off views are written from the database of the
-kit-update ECO on run 12 (block specification, section 12), whose
+kit-update ECO on run 13 (block specification, section 12), whose
 sign-off found its ports, pin shapes and order, outline, clock tree and
-M8 and M9 layers equal to those of run 12, so the outline, pins and
+M8 and M9 layers equal to those of run 13, so the outline, pins and
 straps given here apply to the views. The power, drop, wire, clock and
-shift figures below are those of the ECO's database (runs/eco_run12.rst).
+shift figures below are those of the ECO's database (runs/eco_run13.rst).
 
 ----------------------------------------------------------------------
 1  Outline
@@ -96,7 +96,7 @@ widens to 3.072 um after ``plt_data[2]``, ``plt_data[8]``,
 ``plt_data[14]``, ``plt_data[20]`` and ``plt_data[26]``.
 
 These positions are set by the floorplan and were read from the routed
-database of run 09. Run 12 and its ECO have them in the same places. The scan and
+database of run 09. Run 13 and its ECO have them in the same places. The scan and
 reset group widens to 2.88 um or 3.84 um in 13 places, so it is listed
 below in full, as runs of pins at the 0.96 um pitch.
 
@@ -205,13 +205,13 @@ parasitics of the layout, is listed below by group.
 ==================================  ==========  ==================
 Group                               Power       Run
 ==================================  ==========  ==================
-Sequential cells                    9.41 mW     ECO on run 12
-Combinational cells                 9.09 mW     ECO on run 12
-Clock tree                          5.80 mW     ECO on run 12
-Macros                              70.79 mW    ECO on run 12
-Total                               95.09 mW    ECO on run 12
-Leakage, included above             1.88 mW     ECO on run 12
-Two copies                          190.2 mW    ECO on run 12
+Sequential cells                    9.41 mW     ECO on run 13
+Combinational cells                 9.09 mW     ECO on run 13
+Clock tree                          5.80 mW     ECO on run 13
+Macros                              70.79 mW    ECO on run 13
+Total                               95.09 mW    ECO on run 13
+Leakage, included above             1.88 mW     ECO on run 13
+Two copies                          190.2 mW    ECO on run 13
 ==================================  ==========  ==================
 
 The sign-off configuration adds 3 mW to each macro on top of the power in
@@ -226,13 +226,13 @@ supply, is listed below. The chip's share is what remains of the limit.
 =====  ===============  =================  ==================================  ==================  ==================
 Rail   Limit            Block              Worst point in block                Left for the chip   Run
 =====  ===============  =================  ==================================  ==================  ==================
-VDD    2.5 % (17.5 mV)  0.40 % (2.82 mV)   ``clkbuf_macro_3`` at               2.10 % (14.68 mV)   ECO on run 12
+VDD    2.5 % (17.5 mV)  0.40 % (2.82 mV)   ``clkbuf_macro_3`` at               2.10 % (14.68 mV)   ECO on run 13
                                            (172.098, 197.910)
-VSS    2.5 % (17.5 mV)  0.57 % (3.96 mV)   ``clkbuf_6_28__f_clk_main_regs``    1.93 % (13.54 mV)   ECO on run 12
+VSS    2.5 % (17.5 mV)  0.57 % (3.96 mV)   ``clkbuf_6_28__f_clk_main_regs``    1.93 % (13.54 mV)   ECO on run 13
                                            at (81.702, 157.680)
 =====  ===============  =================  ==================================  ==================  ==================
 
-The frozen block of run 12 drew 94.6 mW and dropped 0.40 % on VDD and
+The frozen block of run 13 drew 94.6 mW and dropped 0.40 % on VDD and
 0.56 % on VSS in its own sign-off, with the kit's extraction.
 
 ----------------------------------------------------------------------
@@ -248,13 +248,13 @@ above either. The use of each layer is listed below.
 Layer   Use in the block                               Signal wire, ECO
 ======  =============================================  ====================
 M1      Follow-pin rails                               None
-M2      Follow-pin rails, signals                      151,645 um
-M3      Signals                                        176,393 um
-M4      Signals, macro pins, pins on the vertical      86,836 um
+M2      Follow-pin rails, signals                      151,632 um
+M3      Signals                                        176,406 um
+M4      Signals, macro pins, pins on the vertical      86,918 um
         edges
-M5      Signals, pins on the north and south edges     23,389 um
-M6      Signals, pins on the vertical edges            53,314 um
-M7      Signals                                        1,032 um
+M5      Signals, pins on the north and south edges     23,341 um
+M6      Signals, pins on the vertical edges            53,341 um
+M7      Signals                                        1,054 um
 M8      Horizontal supply straps, supply pins          None
 M9      Vertical supply straps, supply pins            None
 Pad     Nothing                                        None
@@ -385,19 +385,19 @@ The macro advance is from the ECO's clock-balance reports, and the other
 figures are from the ECO's sign-off.
 
 =================================================  ==========  ==========  ==========
-Figure, ECO on run 12                              SS          TT          FF
+Figure, ECO on run 13                              SS          TT          FF
 =================================================  ==========  ==========  ==========
-``clk_main``, mean arrival at the registers        418.2 ps    310.5 ps    249.5 ps
-``clk_main``, tree paths in the timing models,     293.4 to    222.9 to    183.0 to
-rising edge                                        488.2 ps    364.6 ps    294.7 ps
-``clk_main``, pin capacitance                      2.98 fF     3.03 fF     3.11 fF
-``clk_main``, port-register skew (limit 58.1 ps)   46.0 ps     35.0 ps     28.6 ps
+``clk_main``, mean arrival at the registers        418.4 ps    310.6 ps    249.6 ps
+``clk_main``, tree paths in the timing models,     293.1 to    222.6 to    182.9 to
+rising edge                                        488.6 ps    364.8 ps    294.9 ps
+``clk_main``, pin capacitance                      2.99 fF     3.03 fF     3.11 fF
+``clk_main``, port-register skew (limit 58.1 ps)   44.6 ps     33.9 ps     27.8 ps
 ``clk_reg``, mean arrival at the registers         70.6 ps     52.1 ps     41.6 ps
 ``clk_reg``, tree paths in the timing models,      52.6 to     39.6 to     32.2 to
-rising edge                                        59.7 ps     45.8 ps     37.8 ps
+rising edge                                        59.8 ps     45.8 ps     37.8 ps
 ``clk_reg``, pin capacitance                       2.28 fF     2.37 fF     2.51 fF
-``clk_reg``, port-register skew                    2.5 ps      2.5 ps      2.5 ps
-Macro clocks ahead of the ungated flops, mean      82.5 ps     -           48.7 ps
+``clk_reg``, port-register skew                    2.5 ps      2.5 ps      2.6 ps
+Macro clocks ahead of the ungated flops, mean      83.0 ps     -           48.9 ps
 =================================================  ==========  ==========  ==========
 
 The port-register skew is the largest distance of a port register's
@@ -421,7 +421,7 @@ and asks nothing of the chip.
 The macro advance is the mean arrival of the 13 macro clock pins less
 that of the ungated flops. The clock-balance reports were written at SS
 and FF only. They take the late arrival at each clock pin and put the
-ungated ``clk_main`` flops at 442.3 ps at SS and 264.3 ps at FF, so their
+ungated ``clk_main`` flops at 443.1 ps at SS and 264.8 ps at FF, so their
 arrivals differ from the mean arrival in the table.
 
 ``clk_main`` enters below the centre of the core, where the tree's root
@@ -429,8 +429,8 @@ stands. In run 09 the trunk from the pin to the first tree buffer passes
 three repeaters and reaches that buffer at 104 ps at SS. Run 08, with the
 pin at x = 73.548, needed six repeaters and 157 ps. The ECO routes the
 clock nets again with the updated capacitance, which puts the registers'
-mean arrival 7 ps later at SS than in the frozen block of run 12
-(411.4 ps).
+mean arrival 7 ps later at SS than in the frozen block of run 13
+(411.3 ps).
 
 ----------------------------------------------------------------------
 7  Resets
@@ -528,7 +528,7 @@ Lockup latches             DLLx1, where a chain passes from one clock tree to
                            the other
 =========================  ====================================================
 
-The chains are listed below, as stitched in run 09. Run 12 stitched the
+The chains are listed below, as stitched in run 09. Run 13 stitched the
 same chains, and the ECO keeps them. Every flop passes the shifted bit
 through its inverting output, so a chain of odd length delivers its data
 inverted at ``scan_out``.
@@ -549,10 +549,10 @@ written, are listed below.
 ================================================  =============  ==================
 Figure                                            Value          Run
 ================================================  =============  ==================
-Flush of all 16 chains                            Passes over    ECO on run 12
+Flush of all 16 chains                            Passes over    ECO on run 13
                                                   731 cycles
-Worst setup slack in the shift mode, SS           +439.8 ps      ECO on run 12
-Worst hold slack in the shift mode, FF            +3.6 ps        ECO on run 12
+Worst setup slack in the shift mode, SS           +443.0 ps      ECO on run 13
+Worst hold slack in the shift mode, FF            +5.6 ps        ECO on run 13
 ================================================  =============  ==================
 
 The timing models describe the functional mode only. The shift mode is

@@ -1114,6 +1114,15 @@ control, 28.0 ps from the pilot accumulation and 8.1 ps from the link ports
 (runs/eco_run12.rst). That is more than on run 11 but still under the
 40 ps kept, so the figure stands.
 
+The ECO on run 13, the release, whose frozen block has +44.0 ps of setup
+at SS, signed off at +27.3 ps and +5.6 ps of hold at FF. The whole update
+took 16.7 ps from the worst path (the inversion lane), 12.4 ps of it
+through the capacitance alone on the flow's extraction, and 40.9 ps from
+the inversion control, 40.1 ps from the pilot accumulation and 14.3 ps
+from the link ports (runs/eco_run13.rst). The inversion control and the
+pilot accumulation lost about 40 ps each but keep +76.5 ps and +95.0 ps.
+The worst path lost less than the 40 ps kept, so the figure stands.
+
 ----------------------------------------------------------------------
 13  Figures set at the first synthesis
 ----------------------------------------------------------------------
