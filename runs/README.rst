@@ -53,6 +53,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run13.rst``: both configurations built and signed off by one ``make signoff`` from an empty build folder, and
   where it departs from run 12.
 - ``eco_run13.rst``: the kit-update ECO on run 13 and its sign-off (release 1.0).
+- ``release_run13.rst``: the release run of the ECO configuration on run 13 (release 1.0).
 - ``worst_paths_eco_run13.rst``: the worst setup path at SS and hold path at FF of the ECO'd block of release 1.0.
 - ``eco_run12.rst``: the kit-update ECO on run 12 and its sign-off.
 - ``release_run12.rst``: the release run of the ECO configuration on run 12.

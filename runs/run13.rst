@@ -138,4 +138,5 @@ minutes after it started, with no step repeated or run by hand.
 5 Release run
 -------------
 
-``make release`` followed in the same clone (runs/release_run13.rst).
+``make release`` followed in the same clone and ended with exit status 0 at 23:53: SIGNOFF PASS with the release
+bars, 30 checks passed, nothing open (runs/release_run13.rst).
