@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000
+cells = 50000
 
 # Corners
 [[corner]]
