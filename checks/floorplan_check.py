@@ -19,6 +19,8 @@ CHANNEL_MIN = 15.0
 ROW_GAP_MIN = 20.0
 CHAINS = 16
 TOLERANCE = 0.5
+GRID = 0.001
+DIE_AREA_MAX = 59900.0
 
 failures = []
 notes = []
@@ -53,14 +55,13 @@ def corners(block, polygon):
 
 
 def outline(block):
-    """Die corners, core margin, and the core's W, H and notch corner relative to the core origin."""
+    """Die corners, core margin, the core's W and H, and the die's W, H and notch corner."""
     die = corners(block, block.getDieAreaPolygon())
     margin = min(x for x, _ in corners(block, block.getCoreAreaPolygon()))
-    width = max(x for x, _ in die) - 2 * margin
-    height = max(y for _, y in die) - 2 * margin
-    inner = [(x - 2 * margin, y - 2 * margin) for x, y in die
-             if 0 < x < width + 2 * margin and 0 < y < height + 2 * margin]
-    return die, margin, width, height, inner
+    die_width = max(x for x, _ in die)
+    die_height = max(y for _, y in die)
+    notch = [(x, y) for x, y in die if 0 < x < die_width and 0 < y < die_height]
+    return die, margin, die_width - 2 * margin, die_height - 2 * margin, (die_width, die_height, notch)
 
 
 def cell_area(block, classes):
@@ -76,26 +77,32 @@ def cell_area(block, classes):
 # Outline and utilization
 # ==================================================================
 def check_outline(block, label):
-    die, margin, width, height, inner = outline(block)
-    check(len(die) == 6, f"{label}: die is an L of 6 corners ({len(die)})")
-    check(abs(width / height - 1.5) < 0.005, f"{label}: W/H = {width / height:.4f} (1.5)")
-    check(len(inner) == 1 and abs(inner[0][0] - 0.75 * width) < TOLERANCE
-          and abs(inner[0][1] - 0.6 * height) < TOLERANCE,
-          f"{label}: notch corner at {inner} (x {0.75 * width:.2f}, y {0.6 * height:.2f} in the core)")
-    return die, margin, width, height, inner
+    die, margin, width, height, (die_width, die_height, notch) = outline(block)
+    check(len(die) == 6 and len(notch) == 1, f"{label}: die is an L of 6 corners ({len(die)})")
+    check(abs(die_width / die_height - 1.5) < 1e-4,
+          f"{label}: die {die_width:.3f} x {die_height:.3f} um, W/H = {die_width / die_height:.5f} (1.5)")
+    check(die_width * die_height <= DIE_AREA_MAX,
+          f"{label}: die bounding box {die_width * die_height:.1f} um2 (at most {DIE_AREA_MAX})")
+    if len(notch) == 1:
+        notch_width = die_width - notch[0][0]
+        notch_height = die_height - notch[0][1]
+        check(0.25 * die_width - GRID <= notch_width <= 0.25 * die_width + TOLERANCE,
+              f"{label}: notch {notch_width:.3f} um wide (W/4 = {0.25 * die_width:.3f})")
+        check(0.4 * die_height - GRID <= notch_height <= 0.4 * die_height + TOLERANCE,
+              f"{label}: notch {notch_height:.3f} um tall (2H/5 = {0.4 * die_height:.3f})")
+    return die, margin, width, height, notch
 
 
 def check_utilization(block):
-    die, margin, width, height, inner = outline(block)
-    notch_x, notch_y = inner[0] if inner else (width, height)
+    die, margin, width, height, (_, _, notch) = outline(block)
+    notch_x, notch_y = (notch[0][0] - 2 * margin, notch[0][1] - 2 * margin) if notch else (width, height)
     core = width * height - (width - notch_x) * (height - notch_y)
     cells = cell_area(block, {"CORE"})
     macros = cell_area(block, {"BLOCK"})
     utilization = (cells + macros) / core
-    check(abs(core / (0.9 * width * height) - 1) < 0.005, f"floorplan: core {core:.1f} um2 = 0.9 W H")
     check(abs(utilization - UTILIZATION) < 0.005,
-          f"floorplan: utilization {100 * utilization:.2f}% (cells {cells:.1f}, macros {macros:.1f} um2)")
-    print(f"floorplan: W {width:.3f} um, H {height:.3f} um, core {core:.1f} um2")
+          f"floorplan: utilization {100 * utilization:.2f}% (cells {cells:.1f}, macros {macros:.1f}, "
+          f"core {core:.1f} um2)")
 
 
 # ==================================================================
@@ -141,14 +148,14 @@ def check_row(rams, keys, label, orients, flush_x, flush_y):
           f"{label}: flush with the {'north' if flush_y > 10 else 'south'} edge")
 
 
-def check_macros(block, margin, width, height):
+def check_macros(block, margin, width, height, notch):
     rams = macro_boxes(block)
     coef = [("coef", bank, row) for row in range(4) for bank in range(2)]
     pilot = [("pilot", index) for index in (4, 0, 1, 2, 3)]
     check(sorted(rams) == sorted(coef + pilot), f"macros: {len(rams)} found, 8 coefficient and 5 pilot")
     if sorted(rams) != sorted(coef + pilot):
         return rams
-    check_row(rams, coef, "coefficient row", ["MY", "R0"] * 4, (margin, margin + 0.75 * width, "west"),
+    check_row(rams, coef, "coefficient row", ["MY", "R0"] * 4, (margin, notch[0][0] - margin, "west"),
               margin + height)
     check_row(rams, pilot, "pilot row", ["R0", "MY", "R0", "MY", "R0"], (margin, margin + width, "east"), margin)
 
@@ -337,8 +344,8 @@ def main():
     check_utilization(floorplan)
 
     placed = load(args.placed)
-    die, margin, width, height, _ = check_outline(placed, "placed")
-    rams = check_macros(placed, margin, width, height)
+    die, margin, width, height, notch = check_outline(placed, "placed")
+    rams = check_macros(placed, margin, width, height, notch)
     spans = channels(rams) if len(rams) == 13 else []
     check_taps(placed, spans)
     check_pins(placed, die)

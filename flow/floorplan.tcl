@@ -12,10 +12,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # ==================================================================
 # Outline
 # ==================================================================
-# The outline is fixed from RTL freeze on. W, H and the notch were sized at 53% starting utilization on the frozen
-# netlist (9,285.3 um2 of cells and 18,258.2 um2 of macros in run 08), with H - 84 on the M4 track grid, W and
-# the notch's x on the site grid and the notch's y on the row grid. A later change of cell area shows in the
-# utilization printed below, not in a new die.
+# The die is 3:2 with a bounding box just under 59,900 um2, the size that gave 53% starting utilization on the
+# frozen netlist. Its height is a multiple of 0.144 um, so that W falls on the site grid and the core's H - 84 on
+# the M4 track grid. The notch is W/4 wide, and its lower edge is the first row boundary at or below 3H/5, which
+# makes it 0.227 um taller than 2H/5. A later change of cell area shows in the utilization printed below, not in a
+# new die.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,16 +29,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The coefficient row sits flush with the north edge. The die is the core grown by 2.16 um, so that the edge
+# The coefficient row sits flush with the north edge. The core lies 2.16 um inside the die, so that the edge
 # rails keep their stacked vias inside the die.
 set macro_width  16.72
 set macro_height 84.0
 set margin       2.16
 
-set width   294.354
-set height  196.224
-set notch_x 220.752
-set notch_y 117.72
+set die_width   299.592
+set die_height  199.728
+set die_notch_x 224.694
+set die_notch_y 119.61
+
+set width   [expr {$die_width - 2 * $margin}]
+set height  [expr {$die_height - 2 * $margin}]
+set notch_x [expr {$die_notch_x - 2 * $margin}]
+set notch_y [expr {$die_notch_y - 2 * $margin}]
 
 proc l_outline {left bottom right notch_right notch_top top} {
     return [list $left $bottom  $right $bottom  $right $notch_top  $notch_right $notch_top \
@@ -51,11 +57,11 @@ initialize_floorplan -die_area $die_outline -core_area $core_outline -site asap7
 
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: W %.3f um, H %.3f um, notch %.3f x %.3f um" \
-    $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, core %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width - $die_notch_x}] [expr {$die_height - $die_notch_y}] $width $height]
+set core_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
-    $cell_area $macro_area [expr {0.9 * $width * $height}] \
-    [expr {100.0 * ($cell_area + $macro_area) / (0.9 * $width * $height)}]]
+    $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # ==================================================================
 # Macros
