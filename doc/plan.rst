@@ -1177,19 +1177,19 @@ gave 84,422 with one lane, and a second lane would have added about 9,000
 to 12,000 cells, so ``INV_LANES`` is 1. The inversion engine was then
 reduced to four 24x12 multipliers, two register-file read ports and a
 radix-2 reciprocal, which took 17,240 cells off the unit and 4,284 um^2
-off the core. The placed count of run 03, 77,087 cells, leaves about 22,900
-cells of the specification's limit of 100,000 for the clock tree and hold
-buffers.
+off the core. The placed count of run 03 is 77,087 cells.
 
-The planned size is therefore corrected to 67,000 logic cells. With
-``INV_LANES`` at its minimum of 1 there is no smaller configuration that
-keeps the function, and the frozen netlist measures 66,746 logic cells at
-synthesis (run 08), with buffers and ties aside. The difference from the
-specification's estimate of 50,000 lies in the two multiplier arrays named
-above, which the estimate did not size. As placed and routed in run 08, the
-block has 72,988 standard-cell instances, with 7,060 tap and end cells
-counted apart. Both counts stay within the specification's limit of
-100,000 cells.
+The size is therefore a miss of the specification, which asks for about
+50,000 instances and 13 macros as placed. With ``INV_LANES`` at its
+minimum of 1 there is no smaller configuration that keeps the function,
+and the frozen netlist measures 66,746 logic cells at synthesis (run 08),
+with buffers and ties aside, 33 % over the estimate. The difference lies
+in the two multiplier arrays named above, which the estimate did not size.
+As placed and routed in run 08, the block has 72,988 standard-cell
+instances, with 7,060 tap and end cells counted apart, 60 % over the
+specification's figure with the taps. The sign-off size check bounds the
+synthesized netlist at 1.5 times the planned 50,000 cells, which the
+frozen netlist meets.
 
 ----------------------------------------------------------------------
 14  RTL freeze
