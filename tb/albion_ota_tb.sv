@@ -61,6 +61,9 @@ module albion_ota_tb;
   localparam int MEAS_RUN  = 2;
   localparam int MEAS_DONE = 3;
 
+  // edges from the last pilot sample of a measurement to the start of phase 3
+  localparam int REFRESH_DELAY = 8;
+
   // ------------------------------------------------------------------
   // Run options
   // ------------------------------------------------------------------
@@ -576,6 +579,7 @@ module albion_ota_tb;
   int     main_reset_edges = 0;
   int     main_run_edges = 0;
   longint nonzero_outputs = 0;
+  longint zero_outputs = 0;
 
   task automatic check_output(input logic [31:0] data, input logic first);
     bin_t bin;
@@ -626,6 +630,7 @@ module albion_ota_tb;
                  out_frame, out_tag.start_cycle);
       end
       if (data != 0) nonzero_outputs++;
+      else if (want_old != 0 && want_new != 0) zero_outputs++;
     end
 
     if (first !== (bin.first && out_stream == 0)) begin
@@ -977,6 +982,26 @@ module albion_ota_tb;
     finish_calibration();
   endtask
 
+  // Mark the next pilot sample as the start of frame 0, so the measurement begins at once
+  // rather than at the source's next frame of probe 0.
+  task automatic start_calibration_now(input int set);
+    configure(set);
+    start_calibration(set, plt_position < FRAME - 4000 ? plt_probe : (plt_probe + 1) % 4);
+    plt_restart = 1'b0;
+    plt_inject_first = 1'b1;
+    while (meas_state != MEAS_RUN) @(posedge clk_main);
+  endtask
+
+  task automatic calibrate_now(input int set);
+    start_calibration_now(set);
+    finish_calibration();
+  endtask
+
+  task automatic expect_status(input logic [7:0] want, input string what);
+    poll_status();
+    if ({2'b00, status[5:0]} !== want) fail($sformatf("%s: STATUS[5:0] reads %h, want %h", what, status[5:0], want));
+  endtask
+
   // Check the sticky flags, clear the others and then all of them.
   task automatic check_sticky(input logic [31:0] want, input logic [31:0] care, input string what);
     expect_reg(REG_STATUS, care, want, what);
@@ -1282,7 +1307,8 @@ module albion_ota_tb;
     drain();
   endtask
 
-  // Manual swap during a refresh, and frame starts in every cycle near the last write.
+  // Manual swap during a refresh, frame starts in every cycle near the last write, and frame starts
+  // around the start of a refresh with a swap pending.
   task automatic run_swap();
     longint center;
     start_traffic();
@@ -1334,6 +1360,9 @@ module albion_ota_tb;
     swap_auto = 1'b1;
     wait_swap();
     run_frames(2);
+    expect_status(8'h1C, "automatic mode, bank 1 swapped in");
+
+    swap_at_refresh_start_cases();
     drain();
   endtask
 
@@ -1389,6 +1418,118 @@ module albion_ota_tb;
     reg_read_word(REG_LAMBDA, data);
     if (data[15:0] !== meta_lambda(SET_A_LAMBDA)) fail("LAMBDA changed by the calibration");
     drain();
+  endtask
+
+  // A frame start released offset edges after the last pilot sample of a manual calibration, with
+  // the swap request written while measuring. Offsets up to REFRESH_DELAY must swap, and the refresh
+  // must then clear and write the other bank. The STATUS[5:0] figures are those read with the request
+  // pending, during the refresh, at its end, and one frame later.
+  task automatic swap_at_refresh_start(input int set, input int offset, input logic [7:0] want_request,
+                                       input logic [7:0] want_refresh, input logic [7:0] want_done,
+                                       input logic [7:0] want_later);
+    logic [5:0] seen [4];
+    string  outcome;
+    longint last_pilot;
+    longint release_cycle;
+    longint checked;
+    longint zeros;
+    int     frames;
+    int     fresh_set;
+    bit     swap;
+
+    swap = offset <= REFRESH_DELAY;
+    outcome = swap ? "swapped" : "kept";
+    fresh_set = ref_next;
+    expect_status(want_request & 8'h1C, "fresh bank, nothing pending");
+    start_calibration_now(set);
+
+    // last pilot sample, from the count so far on a link without gaps
+    @(negedge clk_main);
+    last_pilot = cycle - 1 + meas_total - meas_count;
+    release_cycle = last_pilot + offset;
+
+    // Target source held at the last frame start before the request. A frame start after the
+    // request would take the swap early.
+    while (cycle < release_cycle - FRAME - 2000) @(negedge clk_main);
+    while (tgt_position != 0) @(negedge clk_main);
+    tgt_enable = 1'b0;
+    frames = frame_count;
+
+    // swap request while measuring
+    reg_write_word(REG_CONTROL, 32'h2);
+    expect_status(want_request, "swap request while measuring");
+    seen[0] = status[5:0];
+
+    // sample at position 0 accepted at the chosen edge
+    while (cycle < release_cycle - 1) @(negedge clk_main);
+    ref_next = swap ? fresh_set : set;
+    ref_may = swap;
+    ref_must = swap;
+    tgt_enable = 1'b1;
+    while (cycle <= release_cycle) @(negedge clk_main);
+    if (frame_count != frames + 1 || longint'(frame_tags[frame_count % TAGS].start_cycle) != release_cycle
+        || meas_state != MEAS_DONE || meas_last_cycle != last_pilot) begin
+      fail($sformatf("frame start missed pilot + %0d: %0d frames, at %0d, pilot at %0d, want %0d", offset,
+                     frame_count - frames, frame_tags[frame_count % TAGS].start_cycle, meas_last_cycle, release_cycle));
+      return;
+    end
+    checked = outputs_seen;
+    zeros = zero_outputs;
+
+    // refresh running
+    if (swap) wait_swap();
+    else wait_cycles(2000);
+    expect_status(want_refresh, "refresh after the frame start");
+    seen[1] = status[5:0];
+
+    // refresh done
+    finish_calibration();
+    seen[2] = status[5:0];
+    if (seen[2] !== want_done) fail($sformatf("end of refresh: STATUS[5:0] reads %h, want %h", seen[2], want_done));
+
+    // The armed request swaps the new bank in at the next frame start. None may start between the
+    // end of the refresh and this point, because the reference would not follow it.
+    if (!swap) begin
+      if (longint'(frame_tags[frame_count % TAGS].start_cycle) >= meas_last_cycle + refresh_time) begin
+        fail("frame start at the end of the refresh, swap not followed");
+      end
+      ref_may = 1'b1;
+      ref_must = 1'b1;
+      wait_swap();
+    end else begin
+      ref_next = set;
+      run_frames(1);
+    end
+    expect_status(want_later, "after the refresh");
+    seen[3] = status[5:0];
+
+    if (outputs_seen - checked < 4 * FRAME) fail($sformatf("%0d probe samples checked", outputs_seen - checked));
+    if (zero_outputs != zeros) fail($sformatf("%0d zero probe samples from the frame start", zero_outputs - zeros));
+    $display("note: frame start at pilot + %0d, bank %s, STATUS %h %h %h %h, %0d probe samples, %0d zero",
+             offset, outcome, seen[0], seen[1], seen[2], seen[3], outputs_seen - checked, zero_outputs - zeros);
+  endtask
+
+  // Frame starts at the edge where phase 3 begins, and one edge either side, with a swap pending.
+  // Starts in automatic mode with bank 1 active and traffic running.
+  task automatic swap_at_refresh_start_cases();
+    // manual mode, bank 0 refreshed and not swapped in
+    reg_write_word(REG_SWAP_MODE, 32'h0);
+    swap_auto = 1'b0;
+    calibrate_now(SET_A);
+    swap_at_refresh_start(SET_IDENT, REFRESH_DELAY, 8'h3E, 8'h0B, 8'h18, 8'h18);
+
+    // the same state again, bank 1 swapped in on request and bank 0 refreshed
+    ref_may = 1'b1;
+    reg_write_word(REG_CONTROL, 32'h2);
+    wait_swap();
+    calibrate_now(SET_A);
+    swap_at_refresh_start(SET_B, REFRESH_DELAY - 1, 8'h3E, 8'h0B, 8'h18, 8'h18);
+
+    // Bank 0 active and bank 1 fresh. One edge after phase 3 begins nothing is pending, so the frame
+    // keeps bank 0 while the refresh clears and writes bank 1. The request stays armed, so the new
+    // bank 1 is pending at the end of the refresh and is swapped in at the next frame start.
+    swap_at_refresh_start(SET_IDENT, REFRESH_DELAY + 1, 8'h3A, 8'h0B, 8'h38, 8'h1C);
+    run_frames(1);
   endtask
 
   // One reset kind in every cycle of a register transfer, each at minimum length.
