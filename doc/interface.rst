@@ -353,6 +353,9 @@ Register and calibration cases have the outcomes listed below.
        valid bit, so that result is not swapped in. A swap request, or
        SWAP_MODE set to 1, in phase 1 or 2 makes it pending before the
        refresh starts, and it is then swapped in at the next frame start.
+       A frame start accepted at the edge at which phase 3 begins still
+       takes the pending swap, and the refresh then clears and writes the
+       other bank.
    * - Second and later calibrations
      - Each is swapped in once. After a swap the fresh flag is clear, no
        further swap is pending, and the next start is accepted.

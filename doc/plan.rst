@@ -145,8 +145,9 @@ The swap state is held in the registers listed below.
 ==============  =====================================  ==============================
 State           Set by                                 Cleared by
 ==============  =====================================  ==============================
-valid[b]        Last shadow write performed            Refresh start (shadow bank),
-                (shadow bank)                          main reset
+valid[b]        Last shadow write performed            Refresh start (shadow bank
+                (shadow bank)                          after a swap at the same
+                                                       edge), main reset
 fresh           Last shadow write performed            Swap, refresh start, main
                                                        reset
 swap_armed      Swap request written                   Swap, main reset
@@ -162,6 +163,9 @@ set. A frame-start read in cycle c or c+1 therefore uses the old bank, and
 one from cycle c+2 on swaps. A
 calibration start is refused unless the sequencer is idle and no swap is
 pending, so a refresh cannot write a bank that is about to become active.
+A swap request in phase 1 or 2 can still be pending when the refresh
+starts. A frame start that reaches the store at that edge swaps, and the
+refresh start then clears the bank that the swap made the shadow bank.
 
 2.4  Pilot accumulator and pilot store
 ======================================

@@ -55,10 +55,13 @@ module coef_store (
         active_q <= ~active_q;
       end
 
+      // The shadow bank is the one that is not active after this edge's
+      // swap: a refresh start at the edge of a swap clears the bank that
+      // the swap leaves.
       if (refresh_start) begin
-        valid_q[~active_q] <= 1'b0;
+        valid_q[~read_bank] <= 1'b0;
       end else if (write_done) begin
-        valid_q[~active_q] <= 1'b1;
+        valid_q[~read_bank] <= 1'b1;
       end
 
       if (refresh_start | swap) begin
