@@ -131,6 +131,12 @@ proc under_strap {x} {
 proc place_pins {names edge start pitch layers} {
     set index 0
     set offset $start
+    # A vertical group starts 0.080 um above a multiple of 0.192 um, so that its M6 pins lie on M6 tracks and its
+    # M4 pins 20 nm above an M4 track. In run 14 the notch's M4 pins stood 2 nm above a track, and the router
+    # reached none of them (DRT-0206, pin not visited).
+    if {$edge in {east west}} {
+        set offset [expr {0.080 + round(($offset - 0.080) / 0.192) * 0.192}]
+    }
     foreach name $names {
         set layer [lindex $layers [expr {$index % 2}]]
         if {$edge in {north south}} {
