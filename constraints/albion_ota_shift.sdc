@@ -98,13 +98,15 @@ set_output_delay {*}$main_outside -min 0    $scan_outputs
 # ==================================================================
 # Clock-domain crossings
 # ==================================================================
-# The two clocks are asynchronous and meet only at two-flop synchronizers and at data qualified by a synchronized
-# request or acknowledge. The transfer keeps the functional bound of one clk_main period so that the qualified
-# data settle before the synchronized strobe, and hold has no meaning between unrelated edges.
-set_max_delay -ignore_clock_latency 1162.57 -from [get_clocks clk_main] -to [get_clocks clk_reg]
-set_max_delay -ignore_clock_latency 1162.57 -from [get_clocks clk_reg] -to [get_clocks clk_main]
-set_false_path -hold -from [get_clocks clk_main] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_main]
+# Both clocks come from the tester at 10 ns in one phase, so they are timed together and every scan chain crossing,
+# which passes through a lockup latch into a scan input, keeps its setup and hold checks. In this mode every flop
+# takes its scan input and every clock gate is open, so the functional crossings end on D and enable pins that
+# capture nothing. Their hold checks from clk_reg into clk_main are removed, because the clk_main tree's longer
+# insertion delay fails them with no effect on the chains.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set gate_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICGx*"] -filter "name == ENA"]
+set_false_path -hold -from [get_clocks clk_reg] -through [concat $scan_data_pins $gate_enable_pins] \
+    -to [get_clocks clk_main]
 
 # ==================================================================
 # Resets
