@@ -131,11 +131,11 @@ proc under_strap {x} {
 proc place_pins {names edge start pitch layers} {
     set index 0
     set offset $start
-    # A vertical group starts 0.080 um above a multiple of 0.192 um, so that its M6 pins lie on M6 tracks and its
-    # M4 pins 20 nm above an M4 track. In run 14 the notch's M4 pins stood 2 nm above a track, and the router
-    # reached none of them (DRT-0206, pin not visited).
+    # A vertical group starts 0.008 um above a multiple of 0.192 um, so that a track of its own layer runs through
+    # every pin, 4 nm from the centre of an M4 pin and 8 nm from that of an M6 pin. The router's off-grid access
+    # left the notch's M4 pins unconnected when no M4 track crossed them (DRT-0206 in runs 14 and 15).
     if {$edge in {east west}} {
-        set offset [expr {0.080 + round(($offset - 0.080) / 0.192) * 0.192}]
+        set offset [expr {0.008 + round(($offset - 0.008) / 0.192) * 0.192}]
     }
     foreach name $names {
         set layer [lindex $layers [expr {$index % 2}]]
