@@ -10,7 +10,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 # ==================================================================
 # Tools
 # ==================================================================
-FLOW_THREADS := 8
+# Eight threads unless make's command line sets another count. A run repeats exactly only at the same count.
+FLOW_THREADS ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Yosys and abc stall with a long TMPDIR, so every tool gets /tmp.

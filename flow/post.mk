@@ -2,8 +2,8 @@
 # post.mk - scan stitching, clock tree, routing and stream-out
 # ------------------------------------------------------------------
 
-# The machine is shared, so every stage after placement runs on eight threads.
-override NUM_CORES := 8
+# Every stage after placement runs on the flow's thread count, as the stages before it do.
+override NUM_CORES := $(FLOW_THREADS)
 
 FLOW_BUILD   ?= $(BUILD)/flow
 PLACED_ODB   ?= $(FLOW_BUILD)/3_2_detail_place.odb
