@@ -31,6 +31,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 12   2026-12-26  fc1ad93  GDS, sign-off   +51.1     0         -1.1       0         0       10,403    80,695
 13   2026-12-26  ad2b5d4  GDS, sign-off   +44.0     0         +3.4       0         0       10,403    80,695
 14   2026-12-27  363e9f8  detailed route  +30.3     0         +11.9      0         16,688  \-        \-
+15   2026-12-27  29346ee  detailed route  +30.6     0         +11.0      0         16,882  \-        \-
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -54,6 +55,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run13.rst``: both configurations built and signed off by one ``make signoff`` from an empty build folder, and
   where it departs from run 12.
 - ``run14.rst``: the 3:2 die and the fixed coefficient store; detailed routing stopped on the notch's M4 pins.
+- ``run15.rst``: the edge pins at a new track phase; detailed routing stopped on the same pins.
 - ``eco_run13.rst``: the kit-update ECO on run 13 and its sign-off (release 1.0).
 - ``release_run13.rst``: the release run of the ECO configuration on run 13 (release 1.0).
 - ``worst_paths_eco_run13.rst``: the worst setup path at SS and hold path at FF of the ECO'd block of release 1.0.

@@ -33,22 +33,13 @@ All 17 are the M4 pins on the notch's inner edge (``tgt_valid`` and the odd ``tg
 on M5 above its pin with a VIA34 in the place of the VIA45 that would have reached the pin. The router had
 warned of these pins, as of every vertical-edge pin off its track (DRT-0421, DRT-0422). The new outline put the
 notch's M4 pins 2 nm above an M4 track (0.012 um plus a multiple of 0.048 um). On the west edge, whose M4 pins
-stand 20 nm above a track and whose M6 pins 16 nm above one, the router connected every pin.
+stood 20 nm above a track and whose M6 pins 16 nm above one, the router connected every pin.
 
 3 Fix
 -----
 
-Commit 29346ee starts each group on the east and west edges 0.080 um above a multiple of 0.192 um, the phase of
-the west edge's pins in runs 09 to 13. Their M6 pins then lie on M6 tracks and their M4 pins 20 nm above an M4
-track. The notch's group moves up by 6 nm and the west edge's by 48 nm. Run 15 is the layout with this fix.
-
-=========================  ==========================  ==========================
-Group                      Run 14, first pin (M4)      Run 15, first pin (M4)
-=========================  ==========================  ==========================
-``tgt_*``, x = 224.694     y = 121.610, 2 nm above     y = 121.616, 20 nm above
-                           an M4 track                 an M4 track
-``ifft_*``, x = 0          y = 73.568, 20 nm above     y = 73.616, 20 nm above
-                           an M4 track                 an M4 track
-=========================  ==========================  ==========================
+Commit 29346ee started each group on the east and west edges at the phase of the west edge's pins, which run 15
+tried and which failed in the same way (runs/run15.rst). Commit d992e73 then gave every vertical-edge pin a track
+of its own layer through it, and run 16 is the layout with that fix.
 
 Nothing of run 14 was signed off.
