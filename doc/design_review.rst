@@ -105,10 +105,14 @@ The findings, their severity and their fixes are listed in the table below.
      - Serious
      - Each bank has a valid bit, cleared at refresh start and set when
        the macro has performed the last write. A swap can be pending only
-       while the shadow bank is valid and no refresh runs.
-     - ``swap``: manual request during a refresh, and a frame start on
+       while the shadow bank is valid and no refresh runs. A refresh start
+       at the edge of a swap clears the bank that the swap leaves.
+     - ``swap``: manual request during a refresh, a frame start on
        every target sample from 600 cycles before to 600 cycles after
-       the last write. Unit bench ``apply`` (coefficient store): a
+       the last write, and a frame start with a swap pending at the edge
+       at which phase 3 begins and one edge either side (STATUS and
+       nonzero probe samples during and after the refresh). Unit bench
+       ``apply`` (coefficient store): a
        frame start in the cycle of the last write and in each of the
        four after it. ``test_banks``.
    * - R6

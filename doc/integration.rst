@@ -29,38 +29,47 @@ Coordinates are given in um from the south-west corner of the die of a
 copy in orientation R0, as the flow reports them. Measured figures name
 the run that made them. Run 13 is the frozen block, built from an empty
 build folder. The hand-off views are written from the database of the
-kit-update ECO on run 13 (block specification, section 12), whose
-sign-off found its ports, pin shapes and order, outline, clock tree and
-M8 and M9 layers equal to those of run 13, so the outline, pins and
-straps given here apply to the views. The power, drop, wire, clock and
-shift figures below are those of the ECO's database (runs/eco_run13.rst).
+kit-update ECO on run 13 (block specification, section 12). Run 14 moved
+the block to its present outline. The outline, pins, macros and straps
+given here are those set by the floorplan of run 16, and no later stage
+of the flow moves them. The power, drop, wire, clock and shift figures
+below are still those of the ECO's database on run 13
+(runs/eco_run13.rst).
 
 ----------------------------------------------------------------------
 1  Outline
 ----------------------------------------------------------------------
 
-The outline is an L. The die's bounding box is 298.674 um by 200.544 um,
-and its north-east corner, the notch, belongs to the fading-channel block.
-The core is the die shrunk by 2.16 um on every side, and the ring between
-them holds the edge rails and their via stacks. The corners of the L are
-listed below, as set in the block specification, section 9.1.
+The outline is an L. The die's bounding box is 299.592 um by 199.728 um,
+in the ratio 3:2, and its north-east corner, the notch, belongs to the
+fading-channel block. The core is the die shrunk by 2.16 um on every side,
+and the ring between them holds the edge rails and their via stacks. The
+corners of the L are listed below, as set in the block specification,
+section 9.1.
 
 =======  ==================  ==================
 Corner   Core x, y (um)      Die x, y (um)
 =======  ==================  ==================
 1        2.16, 2.16          0, 0
-2        296.514, 2.16       298.674, 0
-3        296.514, 119.88     298.674, 122.04
-4        222.912, 119.88     225.072, 122.04
-5        222.912, 198.384    225.072, 200.544
-6        2.16, 198.384       0, 200.544
+2        297.432, 2.16       299.592, 0
+3        297.432, 117.45     299.592, 119.61
+4        222.534, 117.45     224.694, 119.61
+5        222.534, 197.568    224.694, 199.728
+6        2.16, 197.568       0, 199.728
 =======  ==================  ==================
 
-The notch spans x = 225.072 to 298.674 and y = 122.04 to 200.544, which
-is 73.602 um by 78.504 um. The full-height part of the L, west of
-x = 225.072, is called the west leg, and the part under the notch the east
-leg. The die covers 54,119 um^2 and its bounding box 59,897 um^2, within
-the specification's outline goal of 59,900 um^2.
+The notch spans x = 224.694 to 299.592 and y = 119.61 to 199.728, which
+is 74.898 um by 80.118 um. Its width is a quarter of the die's width.
+Its lower edge lies on a row boundary, which makes it 0.227 um taller than
+two fifths of the die's height. The full-height part of the L, west of
+x = 224.694, is called the west leg, and the part under the notch the
+east leg. The die covers 53,836 um^2 and its bounding box 59,837 um^2,
+within the specification's outline goal of 59,900 um^2.
+
+The rows fill the core in whole steps of 0.27 um, so the top row ends at
+y = 197.37, 0.198 um below corners 5 and 6, and the database reports the
+core's north edge there. Standard cells and taps stay below that line,
+and the coefficient macros, flush with y = 197.568, reach past it.
 
 ----------------------------------------------------------------------
 2  Pins
@@ -79,13 +88,13 @@ that of neighbouring pins.
 =====================================  ====  ======================  ======  =======  =======  =========
 Group                                  Pins  Edge                    Layers  First    Last     Pitch
 =====================================  ====  ======================  ======  =======  =======  =========
-``tgt_*``                              35    Notch inner edge,       M4, M6  124.040  156.680  0.96 um
-                                             x = 225.072
-``ifft_*``                             35    West, x = 0             M4, M6  74.384   107.024  0.96 um
-``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North, y = 200.544      M5      20.508   32.796   0.096 um
-``plt_*``                              35    South, y = 0            M5      170.844  197.340  0.384 um
-``scan_*``, ``rst_main_n``             34    South, y = 0            M5      41.868   106.188  0.96 um
-``clk_main``                           1     South, y = 0            M5      151.260  -        -
+``tgt_*``                              35    Notch inner edge,       M4, M6  121.544  154.184  0.96 um
+                                             x = 224.694
+``ifft_*``                             35    West, x = 0             M4, M6  73.544   106.184  0.96 um
+``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North, y = 199.728      M5      20.508   32.796   0.096 um
+``plt_*``                              35    South, y = 0            M5      170.604  197.100  0.384 um
+``scan_*``, ``rst_main_n``             34    South, y = 0            M5      42.108   106.428  0.96 um
+``clk_main``                           1     South, y = 0            M5      150.780  -        -
 =====================================  ====  ======================  ======  =======  =======  =========
 
 Pins on the north and south edges keep clear of the M9 straps. The centre
@@ -95,28 +104,28 @@ pitch widens where a strap stands. The register group widens to
 widens to 3.072 um after ``plt_data[2]``, ``plt_data[8]``,
 ``plt_data[14]``, ``plt_data[20]`` and ``plt_data[26]``.
 
-These positions are set by the floorplan and were read from the routed
-database of run 09. Run 13 and its ECO have them in the same places. The scan and
-reset group widens to 2.88 um or 3.84 um in 13 places, so it is listed
-below in full, as runs of pins at the 0.96 um pitch.
+These positions are set by the floorplan of run 16 and were read from
+its floorplan database. The scan and reset group widens to 2.88 um or
+3.84 um in 13 places, so it is listed below in full, as runs of pins at
+the 0.96 um pitch.
 
 ==================================================  ========  ========
 Pins                                                First x   Last x
 ==================================================  ========  ========
-``scan_en``, ``scan_in[0]``                         41.868    42.828
-``scan_in[1]`` to ``scan_in[3]``                    45.708    47.628
-``scan_in[4]`` to ``scan_in[6]``                    50.508    52.428
-``scan_in[7]``, ``scan_in[8]``                      56.268    57.228
-``scan_in[9]``, ``scan_in[10]``                     61.068    62.028
-``scan_in[11]`` to ``scan_in[13]``                  65.868    67.788
-``scan_in[14]``, ``scan_in[15]``, ``rst_main_n``    70.668    72.588
-``scan_out[0]`` to ``scan_out[2]``                  75.468    77.388
-``scan_out[3]``, ``scan_out[4]``                    81.228    82.188
-``scan_out[5]``, ``scan_out[6]``                    86.028    86.988
-``scan_out[7]`` to ``scan_out[9]``                  90.828    92.748
-``scan_out[10]`` to ``scan_out[12]``                95.628    97.548
-``scan_out[13]``, ``scan_out[14]``                  101.388   102.348
-``scan_out[15]``                                    106.188   106.188
+``scan_en``                                         42.108    42.108
+``scan_in[0]``, ``scan_in[1]``                      45.948    46.908
+``scan_in[2]`` to ``scan_in[4]``                    50.748    52.668
+``scan_in[5]`` to ``scan_in[7]``                    55.548    57.468
+``scan_in[8]``, ``scan_in[9]``                      61.308    62.268
+``scan_in[10]``, ``scan_in[11]``                    66.108    67.068
+``scan_in[12]`` to ``scan_in[14]``                  70.908    72.828
+``scan_in[15]``, ``rst_main_n``, ``scan_out[0]``    75.708    77.628
+``scan_out[1]`` to ``scan_out[3]``                  80.508    82.428
+``scan_out[4]``, ``scan_out[5]``                    86.268    87.228
+``scan_out[6]``, ``scan_out[7]``                    91.068    92.028
+``scan_out[8]`` to ``scan_out[10]``                 95.868    97.788
+``scan_out[11]`` to ``scan_out[13]``                100.668   102.588
+``scan_out[14]``, ``scan_out[15]``                  105.468   106.428
 ==================================================  ========  ========
 
 2.2  Pin order
@@ -166,9 +175,9 @@ M9      VSS    V    1.6 um   10.0 um    Centred at x = 4.16 + 10 n,      30 pins
                                         n = 0 to 29
 M9      VDD    V    1.6 um   10.0 um    Centred at x = 9.16 + 10 n,      29 pins
                                         n = 0 to 28
-M8      VDD    H    0.32 um  About 10   On the VDD rail nearest          70 pins
+M8      VDD    H    0.32 um  About 10   On the VDD rail nearest          74 pins
                              um         y = 2.5 + 10 n
-M8      VSS    H    0.32 um  About 10   On the VSS rail nearest          72 pins
+M8      VSS    H    0.32 um  About 10   On the VSS rail nearest          67 pins
                              um         y = 7.5 + 10 n
 M1, M2  Both   H    0.018    0.54 um    Follow-pin rails on every row    Inside
                     um                  edge
@@ -176,11 +185,12 @@ M1, M2  Both   H    0.018    0.54 um    Follow-pin rails on every row    Inside
 
 The first M9 strap, VSS, is centred 2.0 um into the core, and each VDD
 strap stands 5.0 um east of a VSS strap. The straps run from about
-y = 2.1 to 198.2 in the west leg. The 15 straps east of x = 223 stop at
-y = 121.04, 1 um below the notch. The M8 straps stop 1 um short of the
+y = 2.1 to 197.4 in the west leg. The 15 straps east of x = 223 stop at
+y = 118.61, 1 um below the notch. The M8 straps stop 1 um short of the
 macros, so across the macro rows they run only in the channels between
 the macro pairs, and the M9 straps feed the macros directly. The M8
-straps of each net lie on 20 rows, in 70 pieces for VDD and 72 for VSS.
+straps of VDD lie on 20 rows in 74 pieces, and those of VSS on 19 rows in
+67 pieces. VSS has no strap near y = 197.5, which lies above the top row.
 Every strap on M8 and M9 is a pin of its net in the abstract.
 
 3.2  Supply feed
@@ -280,7 +290,7 @@ via stacks stay within the 2.16 um ring between core and die.
 
 The second copy may be placed mirrored. Its layout is the same, so only
 the places of pins, notch and straps change. With the die's width
-W = 298.674 um and height H = 200.544 um, MY maps a point (x, y) of the
+W = 299.592 um and height H = 199.728 um, MY maps a point (x, y) of the
 block to (W - x, y), MX to (x, H - y) and R180 to (W - x, H - y), each
 measured from the south-west corner of the mirrored copy. The edges that
 each orientation gives are listed below.
@@ -289,22 +299,22 @@ each orientation gives are listed below.
 Orient   Notch       Target pins            IFFT   Register  Pilot, scan and      ``clk_main`` at
                                                    port      ``rst_main_n``
 =======  ==========  =====================  =====  ========  ===================  ======================
-R0       North-east  x = 225.072, facing E  West   North     South                (151.260, 0)
-MY       North-west  x = 73.602, facing W   East   North     South                (147.414, 0)
-MX       South-east  x = 225.072, facing E  West   South     North                (151.260, 200.544)
-R180     South-west  x = 73.602, facing W   East   South     North                (147.414, 200.544)
+R0       North-east  x = 224.694, facing E  West   North     South                (150.780, 0)
+MY       North-west  x = 74.898, facing W   East   North     South                (148.812, 0)
+MX       South-east  x = 224.694, facing E  West   South     North                (150.780, 199.728)
+R180     South-west  x = 74.898, facing W   East   South     North                (148.812, 199.728)
 =======  ==========  =====================  =====  ========  ===================  ======================
 
 MY reverses the order of the north and south groups along x, so
-``clk_reg`` stands at x = 278.166 and ``reg_rdata[31]`` at 265.878. MX
+``clk_reg`` stands at x = 279.084 and ``reg_rdata[31]`` at 266.796. MX
 reverses the order of the vertical groups along y, so ``tgt_valid``
-stands at y = 76.504 and ``tgt_data[31]`` at 43.864, and the IFFT group
-runs from y = 126.160 down to 93.520. R180 does both. No pin changes its
+stands at y = 78.184 and ``tgt_data[31]`` at 45.544, and the IFFT group
+runs from y = 126.184 down to 93.544. R180 does both. No pin changes its
 layer.
 
 The nets of the straps do not swap. Under MY and R180 the VSS straps are
-centred at x = 4.514 + 10 n and the VDD straps at 9.514 + 10 n from the
-west edge of the copy, 0.354 um east of their places in R0. Under MX and
+centred at x = 5.432 + 10 n and the VDD straps at 10.432 + 10 n from the
+west edge of the copy, 1.272 um east of their places in R0. Under MX and
 R180 the straps end 2.3 um inside the south edge and 2.1 um inside the
 north edge.
 
@@ -323,12 +333,12 @@ or at the notch are compared below.
      - Notches
      - Shared edge
    * - R0 west, MY east, abutted
-     - One pocket 147.204 um wide and 78.504 um deep, open to the north,
+     - One pocket 149.796 um wide and 80.118 um deep, open to the north,
        with the target pins of both copies on its side walls.
-     - The east legs meet along 122.04 um that carry no pins, so the
+     - The east legs meet along 119.61 um that carry no pins, so the
        copies can abut.
    * - R0 south, MX north
-     - One pocket 73.602 um wide, open to the east, 157.008 um tall plus
+     - One pocket 74.898 um wide, open to the east, 160.236 um tall plus
        the gap between the copies.
      - The two register ports face each other at the same x, so a
        routing channel is needed between the copies.
@@ -337,13 +347,13 @@ or at the notch are compared below.
        other, both open to the east.
      - The pilot, scan, reset and ``clk_main`` pins face each other, so a
        routing channel is needed.
-   * - R180 with its south-west corner at (225.072, 122.04) of an R0 copy
+   * - R180 with its south-west corner at (224.694, 119.61) of an R0 copy
      - The two notches coincide and are closed on all four sides, so the
        fading-channel block cannot reach them.
      - The copies interlock and share the notch's edges.
 
-The straps of an MY copy abutted east of an R0 copy lie 0.972 um west of
-a 10 um grid that continues the straps of the R0 copy. A gap of 0.972 um
+The straps of an MY copy abutted east of an R0 copy lie 0.864 um east of
+a 10 um grid that continues the straps of the R0 copy. A gap of 9.136 um
 between the copies puts both on one grid.
 
 ----------------------------------------------------------------------
@@ -359,7 +369,7 @@ The block has two clocks and no generated clock. They are listed below.
 Clock          Pin                           Functional  Shift  Setup        Hold
                                                                 uncertainty  uncertainty
 =============  ============================  ==========  =====  ===========  ===========
-``clk_main``   South edge, x = 151.260, M5   1.16257 ns  10 ns  35 ps        8 ps
+``clk_main``   South edge, x = 150.780, M5   1.16257 ns  10 ns  35 ps        8 ps
 ``clk_reg``    North edge, x = 20.508, M5    10 ns       10 ns  35 ps        8 ps
 =============  ============================  ==========  =====  ===========  ===========
 
@@ -444,7 +454,7 @@ domain's reset pin through two flops.
 ==============  ============================  ========  ===========  ===============  ================
 Reset           Pin                           Domain    Minimum low  clk_reg cycles   clk_main cycles
 ==============  ============================  ========  ===========  ===============  ================
-``rst_main_n``  South edge, x = 72.588, M5    clk_main  40 ns        4                35
+``rst_main_n``  South edge, x = 76.668, M5    clk_main  40 ns        4                35
 ``rst_reg_n``   North edge, x = 20.604, M5    clk_reg   40 ns        4                35
 ==============  ============================  ========  ===========  ===============  ================
 
@@ -597,11 +607,11 @@ given in the table.
 Figure                                       State
 ===========================================  =====================================================
 ``clk_main`` insertion delay and skew with   Measured in run 09 and again on the ECO's
-the pin at x = 151.260                       database (section 6.2)
-Static drop with the pin at x = 151.260      Measured in run 09 and again on the ECO's
-                                             database (section 3.3)
-Abstract with ``clk_main`` at x = 151.260    Written from the final database, so every pin stands
-                                             where the floorplan placed it. The abstract written
+the pin below the centre of the core         database (section 6.2)
+Static drop with the pin below the centre    Measured in run 09 and again on the ECO's
+of the core                                  database (section 3.3)
+Abstract with ``clk_main`` below the         Written from the final database, so every pin stands
+centre of the core                           where the floorplan placed it. The abstract written
                                              from the ECO's database reads back with its 217
                                              pins (``make handoff``).
 Abstract with the L outline                  Written. M1 to M8 are obstructed within the L only,

@@ -573,7 +573,7 @@ File                               Contents
 
 The abstract is written from the final database as a macro of class
 BLOCK. Its origin is the south-west corner of the die and its size the
-bounding box, 298.674 um by 200.544 um. The symmetry is X and Y, which
+bounding box, 299.592 um by 199.728 um. The symmetry is X and Y, which
 allows the orientations R0, MX, MY and R180 ("Albion-OTA integration
 notes", section 5). A rotation by 90 degrees is not allowed, because it
 would turn the straps and the pin layers across their preferred

@@ -663,29 +663,34 @@ placement, and the scan flush passes through all 16.
 9.1  Outline
 ============
 
-The outline is an L. Its bounding box is W by H with W = 1.5 H, and the
-north-east corner, W/4 wide and 2H/5 tall, belongs to the fading-channel
-block. The L covers 0.9 W H = 1.35 H^2. W and H are core dimensions. The
-core is sized for a starting utilization of 53 %, with the standard cells
-of the synthesized netlist and the macros counted over it,
+The outline is an L. Its bounding box is the die's, W by H with
+W = 1.5 H, and the north-east corner of the die, W/4 wide and 2H/5 tall,
+belongs to the fading-channel block. The core lies 2.16 um inside the die
+on every side, so that the stacked vias of the edge rails stay inside the
+die. The core is sized for a starting utilization of 53 %, with the
+standard cells of the synthesized netlist and the macros counted over it.
+A_cells was 9,285.3 um^2 on the frozen netlist (run 08), so the core needs
 
-   1.35 H^2 = (A_cells + 13 x 16.72 x 84) / 0.53 = (A_cells + 18,258) / 0.53
+   (A_cells + 13 x 16.72 x 84) / 0.53 = (9,285 + 18,258) / 0.53 = 51,968 um^2
 
-A_cells was 9,285.3 um^2 on the frozen netlist (run 08), so the core
-needs 51,983 um^2 and H = 196.22 um. The lower edge of the coefficient row
-(H - 84) is put on the 0.048 um M4 track grid, W and the notch's x on the
-0.054 um site grid, and the notch's y on the 0.27 um row grid. The result
-is a core of W = 294.354 um by H = 196.224 um, with a notch of 73.602 um by
-78.504 um, 0.9 W H = 51,983 um^2 and 52.99 % starting utilization. The die
-is the core grown by 2.16 um on every side, so that the stacked vias of the
-edge rails stay inside it. Its bounding box is 298.674 um by 200.544 um,
-59,897 um^2, within the specification's outline goal of 59,900 um^2.
+and the die is the largest 3:2 die on the grids below with a bounding box
+under the specification's outline goal of 59,900 um^2. H is a multiple of 0.144 um, so that W falls
+on the 0.054 um site grid and the lower edge of the coefficient row
+(H - 2.16 - 84) on the 0.048 um M4 track grid. The notch's x is W/4 from
+the east edge, which is on the site grid. Its lower edge is the first
+0.27 um row boundary at or below 3H/5, so the notch is 0.227 um taller than
+2H/5 and the block stays out of the fading-channel block's corner.
 
-From RTL freeze on, the floorplan script sets W, H and the notch as these
-constants and no longer derives them from the netlist. A later change of
-cell area, such as a resynthesis, then shows as a change of the starting
-utilization that the script prints and the utilization check measures,
-not as a new die.
+The result is a die of W = 299.592 um by H = 199.728 um, a bounding box of
+59,837 um^2, with a notch of 74.898 um by 80.118 um. The core is
+295.272 um by 195.408 um with an L area of 51,698 um^2, 0.5 % short of the
+figure above, so the starting utilization is 53.28 % (run 16).
+
+From RTL freeze on, the floorplan script sets the die and the notch as
+these constants and no longer derives them from the netlist. A later
+change of cell area, such as a resynthesis, then shows as a change of the
+starting utilization that the script prints and the utilization check
+measures, not as a new die.
 
 The corners of the L are listed below. Coordinates in this section are
 measured from the south-west corner of the die, as the flow reports them.
@@ -694,11 +699,11 @@ measured from the south-west corner of the die, as the flow reports them.
 Corner   Core x, y (um)      Die x, y (um)
 =======  ==================  ==================
 1        2.16, 2.16          0, 0
-2        296.514, 2.16       298.674, 0
-3        296.514, 119.88     298.674, 122.04
-4        222.912, 119.88     225.072, 122.04
-5        222.912, 198.384    225.072, 200.544
-6        2.16, 198.384       0, 200.544
+2        297.432, 2.16       299.592, 0
+3        297.432, 117.45     299.592, 119.61
+4        222.534, 117.45     224.694, 119.61
+5        222.534, 197.568    224.694, 199.728
+6        2.16, 197.568       0, 199.728
 =======  ==================  ==================
 
 9.2  Macro rows
@@ -714,54 +719,56 @@ are listed below.
 ==============================  ======  ================  ================
 Macro                           Orient  x (um)            y (um)
 ==============================  ======  ================  ================
-``u_bank0_row0``                MY      2.16 - 18.88      114.38 - 198.38
-Channel 0                       -       18.88 - 34.00     114.38 - 198.38
-``u_bank1_row0``                R0      34.00 - 50.72     114.38 - 198.38
-``u_bank0_row1``                MY      50.72 - 67.44     114.38 - 198.38
-Channel 1                       -       67.44 - 82.56     114.38 - 198.38
-``u_bank1_row1``                R0      82.56 - 99.28     114.38 - 198.38
-``u_bank0_row2``                MY      99.28 - 116.00    114.38 - 198.38
-Channel 2                       -       116.00 - 131.12   114.38 - 198.38
-``u_bank1_row2``                R0      131.12 - 147.84   114.38 - 198.38
-``u_bank0_row3``                MY      147.84 - 164.56   114.38 - 198.38
-Channel 3                       -       164.56 - 179.68   114.38 - 198.38
-``u_bank1_row3``                R0      179.68 - 196.40   114.38 - 198.38
-Pilot channel A                 -       167.55 - 182.67   2.16 - 86.16
-``u_pilot4``                    R0      182.67 - 199.39   2.16 - 86.16
-``u_pilot0``                    MY      199.39 - 216.11   2.16 - 86.16
-Pilot channel B                 -       216.11 - 231.23   2.16 - 86.16
-``u_pilot1``                    R0      231.23 - 247.95   2.16 - 86.16
-``u_pilot2``                    MY      247.95 - 264.67   2.16 - 86.16
-Pilot channel C                 -       264.67 - 279.79   2.16 - 86.16
-``u_pilot3``                    R0      279.79 - 296.51   2.16 - 86.16
+``u_bank0_row0``                MY      2.16 - 18.88      113.57 - 197.57
+Channel 0                       -       18.88 - 34.00     113.57 - 197.57
+``u_bank1_row0``                R0      34.00 - 50.72     113.57 - 197.57
+``u_bank0_row1``                MY      50.72 - 67.44     113.57 - 197.57
+Channel 1                       -       67.44 - 82.56     113.57 - 197.57
+``u_bank1_row1``                R0      82.56 - 99.28     113.57 - 197.57
+``u_bank0_row2``                MY      99.28 - 116.00    113.57 - 197.57
+Channel 2                       -       116.00 - 131.12   113.57 - 197.57
+``u_bank1_row2``                R0      131.12 - 147.84   113.57 - 197.57
+``u_bank0_row3``                MY      147.84 - 164.56   113.57 - 197.57
+Channel 3                       -       164.56 - 179.68   113.57 - 197.57
+``u_bank1_row3``                R0      179.68 - 196.40   113.57 - 197.57
+Pilot channel A                 -       168.47 - 183.59   2.16 - 86.16
+``u_pilot4``                    R0      183.59 - 200.31   2.16 - 86.16
+``u_pilot0``                    MY      200.31 - 217.03   2.16 - 86.16
+Pilot channel B                 -       217.03 - 232.15   2.16 - 86.16
+``u_pilot1``                    R0      232.15 - 248.87   2.16 - 86.16
+``u_pilot2``                    MY      248.87 - 265.59   2.16 - 86.16
+Pilot channel C                 -       265.59 - 280.71   2.16 - 86.16
+``u_pilot3``                    R0      280.71 - 297.43   2.16 - 86.16
 ==============================  ======  ================  ================
 
 The coefficient row is flush with the north and west edges of the core and
-ends at x = 196.40 um, west of the notch at 222.91 um. The pilot row is
-flush with the south and east edges. The rows share x between 167.55 um
-and 196.40 um, where H - 2 x 84 = 28.22 um remain between them. That gap
-may hold routing and the mouths of the channels, nothing else.
+ends at x = 196.40 um, west of the notch at 222.53 um. The pilot row is
+flush with the south and east edges. The rows share x between 168.47 um
+and 196.40 um, where the core's height less two macros,
+195.408 - 2 x 84 = 27.41 um, remains between them. That gap may hold
+routing and the mouths of the channels, nothing else.
 
 9.3  Unit regions
 =================
 
 The flow sets no placement regions. The timing-driven placer puts the
 units along the data flow, and the regions below are where it put them in
-run 09, given as the span of the middle 80 % of each unit's cells.
+run 16, given as the span of the middle 80 % of each unit's cells. The
+cell counts are those of run 09.
 
 ==========================  ======  ==================  ==================  ==========================================
 Unit                        Cells   x (um)              y (um)              Place
 ==========================  ======  ==================  ==================  ==========================================
-Apply column 0              7,312   6 to 40             59 to 109           Under channels 0 and 1, west edge
-Apply column 1              7,334   46 to 80            63 to 113           Under channel 1
-Apply column 2              7,346   89 to 162           83 to 113           Under channels 2 and 3
-Apply column 3              7,352   178 to 255          108 to 155          Foot of the notch, east of channel 3
+Apply column 0              7,312   7 to 42             57 to 109           Under channel 0, west edge
+Apply column 1              7,334   42 to 82            63 to 110           Under channel 1
+Apply column 2              7,346   87 to 161           86 to 117           Under channel 2
+Apply column 3              7,352   179 to 264          107 to 152          Foot of the notch, east of channel 3
                                                                             and above the pilot row
-Apply input, output, FIFO   3,785   11 to 106           39 to 131           West leg, along the IFFT pins
-Inversion engine            25,320  94 to 221           31 to 97            South band of the west leg
-Pilot accumulator           7,081   165 to 272          9 to 65             Pilot channels and the strip above them
-Coefficient store logic     2,941   25 to 170           123 to 187          Coefficient channels 0 to 3
-Register port               896     23 to 79            178 to 195          Channel 0, upper part
+Apply input, output, FIFO   3,785   11 to 109           37 to 123           West leg, along the IFFT pins
+Inversion engine            25,320  96 to 220           29 to 97            South band of the west leg
+Pilot accumulator           7,081   166 to 273          8 to 63             Pilot channels and the strip above them
+Coefficient store logic     2,941   25 to 168           122 to 180          Coefficient channels 0 to 3
+Register port               896     23 to 78            176 to 195          Channel 0, upper part
 ==========================  ======  ==================  ==================  ==========================================
 
 The plan first put apply column 3 west of the pilot row, about 90 um from
@@ -788,21 +795,22 @@ about 2 um (run 04), so M7 is not used for pins. Each pin is 0.2 um long
 and ends on the die edge. The pins are placed by coordinates, because automatic pin
 placement is not reliable on a polygon die. Pins on the north and south
 edges skip the positions of the M9 straps, because the stacked vias of
-the edge rail run up under them. The pin groups are listed below.
+the edge rail run up under them. The pin groups are listed below, as
+placed by the floorplan of run 16.
 
 =====================================  ====  =========================================
 Group                                  Pins  Place
 =====================================  ====  =========================================
-``tgt_*``                              35    Notch inner edge (x = 225.07),
-                                             y = 124.0 to 156.7
-``ifft_*``                             35    West edge, y = 74.4 to 107.0
-``plt_*``                              35    South edge, x = 170.8 to 197.3, from the
+``tgt_*``                              35    Notch inner edge (x = 224.69),
+                                             y = 121.5 to 154.2
+``ifft_*``                             35    West edge, y = 73.5 to 106.2
+``plt_*``                              35    South edge, x = 170.6 to 197.1, from the
                                              mouth of pilot channel A
 ``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, x = 20.5 to 32.8, mouth of
                                              channel 0
-``rst_main_n``, ``scan_*``             34    South edge, x = 41.9 to 106.2, the reset
+``rst_main_n``, ``scan_*``             34    South edge, x = 42.1 to 106.4, the reset
                                              between the scan inputs and outputs
-``clk_main``                           1     South edge, x = 151.3, below the centre
+``clk_main``                           1     South edge, x = 150.8, below the centre
                                              of the core (section 10)
 =====================================  ====  =========================================
 
@@ -1211,3 +1219,8 @@ After the freeze, an RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names that reason. The bench,
 coverage and mutant checks then run again, and the change reaches the
 layout by a new flow run or by the ECO of section 12.
+
+One change has been made since the freeze. Commit 0e0e33c makes a refresh
+start at the edge of a swap clear the valid bit of the bank that the swap
+leaves (section 2.3), after the ``swap`` run of the testbench failed on it.
+It reached the layout by flow run 16.
