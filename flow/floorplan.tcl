@@ -131,9 +131,9 @@ proc under_strap {x} {
 proc place_pins {names edge start pitch layers} {
     set index 0
     set offset $start
-    # A vertical group starts 0.008 um above a multiple of 0.192 um, so that a track of its own layer runs through
-    # every pin, 4 nm from the centre of an M4 pin and 8 nm from that of an M6 pin. The router's off-grid access
-    # left the notch's M4 pins unconnected when no M4 track crossed them (DRT-0206 in runs 14 and 15).
+    # A vertical group starts 0.008 um above a multiple of 0.192 um, the phase of the notch's pins in runs 09 to 13,
+    # so that a track of its own layer runs through every pin, 4 nm from the centre of an M4 pin and 8 nm from that
+    # of an M6 pin.
     if {$edge in {east west}} {
         set offset [expr {0.008 + round(($offset - 0.008) / 0.192) * 0.192}]
     }
@@ -150,7 +150,14 @@ proc place_pins {names edge start pitch layers} {
         set wire [dict get {M4 0.024 M5 0.024 M6 0.032} $layer]
         switch $edge {
             west  { set location [list 0.1 $offset]; set size [list 0.2 $wire] }
-            east  { set location [list [expr {$::notch_x + 2 * $::margin - 0.1}] $offset]; set size [list 0.2 $wire] }
+            east  {
+                # The notch's M4 pins are 0.254 um deep, so that their inner end keeps the phase of the M3 and M5
+                # tracks that it had at x = 224.872 in runs 09 to 13. At 0.2 um the router left all of them
+                # unconnected in runs 14 to 16 (DRT-0206).
+                set depth [expr {$layer eq "M4" ? 0.254 : 0.2}]
+                set location [list [expr {$::notch_x + 2 * $::margin - $depth / 2}] $offset]
+                set size [list $depth $wire]
+            }
             south { set location [list $offset 0.1]; set size [list $wire 0.2] }
             north { set location [list $offset [expr {$::height + 2 * $::margin - 0.1}]]; set size [list $wire 0.2] }
         }
