@@ -31,7 +31,7 @@ the run that made them. Run 13 is the frozen block, built from an empty
 build folder. The hand-off views are written from the database of the
 kit-update ECO on run 13 (block specification, section 12). Run 14 moved
 the block to its present outline. The outline, pins, macros and straps
-given here are those set by the floorplan of run 16, and no later stage
+given here are those set by the floorplan of run 17, and no later stage
 of the flow moves them. The power, drop, wire, clock and shift figures
 below are still those of the ECO's database on run 13
 (runs/eco_run13.rst).
@@ -78,7 +78,8 @@ and the coefficient macros, flush with y = 197.568, reach past it.
 2.1  Pin groups
 ===============
 
-Every signal pin ends on the die edge. It is 0.2 um deep and one wire of
+Every signal pin ends on the die edge. It is 0.2 um deep (the M4 pins on
+the notch's inner edge 0.254 um) and one wire of
 its layer wide, 0.024 um on M4 and M5 and 0.032 um on M6. Pins on the
 vertical edges alternate between M4 and M6, starting with M4, and pins on
 the north and south edges are on M5 only. The groups are listed below.
@@ -104,7 +105,7 @@ pitch widens where a strap stands. The register group widens to
 widens to 3.072 um after ``plt_data[2]``, ``plt_data[8]``,
 ``plt_data[14]``, ``plt_data[20]`` and ``plt_data[26]``.
 
-These positions are set by the floorplan of run 16 and were read from
+These positions are set by the floorplan of run 17 and were read from
 its floorplan database. The scan and reset group widens to 2.88 um or
 3.84 um in 13 places, so it is listed below in full, as runs of pins at
 the 0.96 um pitch.

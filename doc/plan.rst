@@ -684,7 +684,7 @@ the east edge, which is on the site grid. Its lower edge is the first
 The result is a die of W = 299.592 um by H = 199.728 um, a bounding box of
 59,837 um^2, with a notch of 74.898 um by 80.118 um. The core is
 295.272 um by 195.408 um with an L area of 51,698 um^2, 0.5 % short of the
-figure above, so the starting utilization is 53.28 % (run 16).
+figure above, so the starting utilization is 53.28 % (run 17).
 
 From RTL freeze on, the floorplan script sets the die and the notch as
 these constants and no longer derives them from the netlist. A later
@@ -753,7 +753,7 @@ routing and the mouths of the channels, nothing else.
 
 The flow sets no placement regions. The timing-driven placer puts the
 units along the data flow, and the regions below are where it put them in
-run 16, given as the span of the middle 80 % of each unit's cells. The
+run 17, given as the span of the middle 80 % of each unit's cells. The
 cell counts are those of run 09.
 
 ==========================  ======  ==================  ==================  ==========================================
@@ -792,11 +792,16 @@ Pins on vertical edges use M4 and M6, alternating within a group. Pins on
 horizontal edges sit on M5 tracks only. M7 pins there were left without an
 access point by the detailed router wherever an M9 strap stood within
 about 2 um (run 04), so M7 is not used for pins. Each pin is 0.2 um long
-and ends on the die edge. The pins are placed by coordinates, because automatic pin
+and ends on the die edge, except the M4 pins on the notch's inner edge,
+which are 0.254 um long. Their inner end then crosses the M3 and M5
+tracks as it did at the notch edge of runs 09 to 13. At 0.2 um, with the
+notch edge at x = 224.694, the router joined none of them (runs 14 to 16).
+The vertical groups start 0.008 um above a multiple of 0.192 um, so that
+a track of the pin's own layer runs through every pin. The pins are placed by coordinates, because automatic pin
 placement is not reliable on a polygon die. Pins on the north and south
 edges skip the positions of the M9 straps, because the stacked vias of
 the edge rail run up under them. The pin groups are listed below, as
-placed by the floorplan of run 16.
+placed by the floorplan of run 17.
 
 =====================================  ====  =========================================
 Group                                  Pins  Place
@@ -1223,4 +1228,4 @@ layout by a new flow run or by the ECO of section 12.
 One change has been made since the freeze. Commit 0e0e33c makes a refresh
 start at the edge of a swap clear the valid bit of the bank that the swap
 leaves (section 2.3), after the ``swap`` run of the testbench failed on it.
-It reached the layout by flow run 16.
+It reached the layout by flow run 17.

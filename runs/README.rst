@@ -32,6 +32,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 13   2026-12-26  ad2b5d4  GDS, sign-off   +44.0     0         +3.4       0         0       10,403    80,695
 14   2026-12-27  363e9f8  detailed route  +30.3     0         +11.9      0         16,688  \-        \-
 15   2026-12-27  29346ee  detailed route  +30.6     0         +11.0      0         16,882  \-        \-
+16   2026-12-27  a1ff756  detailed route  +30.0     0         +10.1      0         16,866  \-        \-
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -56,6 +57,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
   where it departs from run 12.
 - ``run14.rst``: the 3:2 die and the fixed coefficient store; detailed routing stopped on the notch's M4 pins.
 - ``run15.rst``: the edge pins at a new track phase; detailed routing stopped on the same pins.
+- ``run16.rst``: a track through every edge pin; detailed routing stopped on the notch's M4 pins again.
 - ``eco_run13.rst``: the kit-update ECO on run 13 and its sign-off (release 1.0).
 - ``release_run13.rst``: the release run of the ECO configuration on run 13 (release 1.0).
 - ``worst_paths_eco_run13.rst``: the worst setup path at SS and hold path at FF of the ECO'd block of release 1.0.
