@@ -759,16 +759,16 @@ cell counts are those of run 09.
 ==========================  ======  ==================  ==================  ==========================================
 Unit                        Cells   x (um)              y (um)              Place
 ==========================  ======  ==================  ==================  ==========================================
-Apply column 0              7,312   7 to 42             57 to 109           Under channel 0, west edge
-Apply column 1              7,334   42 to 82            63 to 110           Under channel 1
-Apply column 2              7,346   87 to 161           86 to 117           Under channel 2
-Apply column 3              7,352   179 to 264          107 to 152          Foot of the notch, east of channel 3
+Apply column 0              7,312   7 to 43             59 to 108           Under channel 0, west edge
+Apply column 1              7,334   43 to 85            66 to 110           Under channel 1
+Apply column 2              7,346   90 to 175           83 to 120           Under channels 2 and 3
+Apply column 3              7,352   200 to 262          104 to 154          Foot of the notch, east of channel 3
                                                                             and above the pilot row
-Apply input, output, FIFO   3,785   11 to 109           37 to 123           West leg, along the IFFT pins
-Inversion engine            25,320  96 to 220           29 to 97            South band of the west leg
-Pilot accumulator           7,081   166 to 273          8 to 63             Pilot channels and the strip above them
-Coefficient store logic     2,941   25 to 168           122 to 180          Coefficient channels 0 to 3
-Register port               896     23 to 78            176 to 195          Channel 0, upper part
+Apply input, output, FIFO   3,785   11 to 107           40 to 123           West leg, along the IFFT pins
+Inversion engine            25,320  95 to 213           27 to 95            South band of the west leg
+Pilot accumulator           7,081   167 to 273          8 to 64             Pilot channels and the strip above them
+Coefficient store logic     2,941   25 to 169           122 to 179          Coefficient channels 0 to 3
+Register port               896     23 to 79            176 to 195          Channel 0, upper part
 ==========================  ======  ==================  ==================  ==========================================
 
 The plan first put apply column 3 west of the pilot row, about 90 um from
