@@ -27,14 +27,13 @@ one per carrier, and must give each of them the following:
 
 Coordinates are given in um from the south-west corner of the die of a
 copy in orientation R0, as the flow reports them. Measured figures name
-the run that made them. Run 13 is the frozen block, built from an empty
-build folder. The hand-off views are written from the database of the
-kit-update ECO on run 13 (block specification, section 12). Run 14 moved
-the block to its present outline. The outline, pins, macros and straps
-given here are those set by the floorplan of run 17, and no later stage
-of the flow moves them. The power, drop, wire, clock and shift figures
-below are still those of the ECO's database on run 13
-(runs/eco_run13.rst).
+the run that made them. The outline, pins, macros and straps given here
+are those set by the floorplan of flow run 17, the present design, and no
+later stage of the flow moves them. The hand-off views of run 17 have not
+been written yet. The views of release 1.0 were written from the
+kit-update ECO on run 13, whose die is 298.674 um by 200.544 um, and the
+power, drop, wire, clock and shift figures below that name run 13 are
+those of that database (runs/eco_run13.rst).
 
 ----------------------------------------------------------------------
 1  Outline
@@ -377,7 +376,7 @@ Clock          Pin                           Functional  Shift  Setup        Hol
 ``clk_main`` runs at 860.16 MHz and ``clk_reg`` at 100 MHz, asynchronous
 to each other, in functional operation. They meet only at synchronizers
 and at data qualified by a synchronized strobe (block specification,
-section 5). In the shift mode both run at 100 MHz from the tester. The
+section 5). In the shift mode both run at 100 MHz from the tester, in one phase (section 9). The
 sign-off drives each clock pin with a BUFx2_ASAP7_75t_R.
 
 6.2  Insertion delay
