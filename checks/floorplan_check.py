@@ -299,6 +299,18 @@ def check_layers(block, spans):
 # ==================================================================
 # Scan
 # ==================================================================
+def ports_behind(net):
+    """The ports that reach a net directly or through buffers."""
+    ports = {bterm.getName() for bterm in net.getBTerms()}
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if iterm.isOutputSignal() and master.startswith(("BUF", "HB")):
+            source = iterm.getInst().findITerm("A").getNet()
+            if source is not None:
+                ports |= ports_behind(source)
+    return ports
+
+
 def check_scan(block):
     flops = [i for i in block.getInsts() if i.getMaster().getName().startswith(("DFF", "SDF"))]
     plain = [i.getName() for i in flops if i.getMaster().getName().startswith("DFFHQ")]
@@ -320,9 +332,7 @@ def check_scan(block):
         return
     starts = set()
     for inst in stitched:
-        net = inst.findITerm("SI").getNet()
-        for bterm in net.getBTerms():
-            starts.add(bterm.getName())
+        starts.update(ports_behind(inst.findITerm("SI").getNet()))
     outputs = {b.getName() for b in block.getBTerms() if b.getName().startswith("scan_out")
                and b.getNet() is not None and b.getNet().getITerms()}
     check(len(stitched) == len(scan), f"scan: {len(stitched)} of {len(scan)} scan inputs connected")

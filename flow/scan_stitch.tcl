@@ -5,6 +5,7 @@
 set results    $::env(RESULTS_DIR)
 set chains     16
 set lockup     DLLx1_ASAP7_75t_R
+set in_buffer  BUFx2_ASAP7_75t_R
 set out_buffer BUFx2_ASAP7_75t_R
 
 read_db $::env(PLACED_ODB)
@@ -304,7 +305,19 @@ proc output_net {inst pin} {
 set description {}
 set lockups 0
 dict for {chain order} $ordered {
-    set previous_net   [buffered [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set port_net       [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_net   [buffered $port_net]
+
+    # A scan input that placement left without a buffer gets one at its pin. Otherwise the port meets the first
+    # flop's SI directly, which sign-off rejects, and the path has no cell for hold repair (run 17).
+    if {$previous_net eq $port_net} {
+        set buffer [odb::dbInst_create $block [$db findMaster $in_buffer] "scan_in_buffer_$chain"]
+        $buffer setLocation {*}[pin_xy "scan_in\[$chain\]"]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $port_net
+        set previous_net [odb::dbNet_create $block "scan_in_$chain"]
+        [$buffer findITerm Y] connect $previous_net
+    }
     set previous_clock ""
     set previous_inst  ""
     set elements {}
