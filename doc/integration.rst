@@ -538,8 +538,9 @@ Lockup latches             DLLx1, where a chain passes from one clock tree to
                            the other
 =========================  ====================================================
 
-The chains are listed below, as stitched in run 09. Run 13 stitched the
-same chains, and the ECO keeps them. Every flop passes the shifted bit
+The chains are listed below, as stitched in run 09. Runs 13 and 17
+stitched chains of the same lengths and crossings, and the ECO keeps
+them. Every flop passes the shifted bit
 through its inverting output, so a chain of odd length delivers its data
 inverted at ``scan_out``.
 
@@ -552,6 +553,29 @@ Chains                          Flops            Lockup latches  Output      Run
 1, 4 to 6, 8 to 15              634 each         None            True        run 09
 All                             10,147           2               -           run 09
 ==============================  ===============  ==============  ==========  ======
+
+In the shift mode both clocks are timed together, in phase at their pins.
+Chain 2 passes from ``clk_main`` to ``clk_reg`` and back, each time
+through a lockup latch that opens on the low half of the launching clock,
+so both crossings keep about half a shift period of setup and hold. Their
+worst slacks over the SS, TT and FF corners of run 17's sign-off are
+listed below.
+
+=============================================  ==========  ==========
+Crossing                                       Setup       Hold
+=============================================  ==========  ==========
+``clk_main`` to ``clk_reg`` (latch 2_0)        +4.409 ns   +5.228 ns
+``clk_reg`` to ``clk_main`` (latch 2_1)        +5.073 ns   +4.717 ns
+=============================================  ==========  ==========
+
+A ``clk_reg`` edge that arrives later than the ``clk_main`` edge takes its
+delay from the first crossing's hold and the second's setup, and one that
+arrives earlier takes it from the first's setup and the second's hold. The
+chip's two test clocks must therefore rise at the block's pins within 4 ns
+of each other in the shift mode, which keeps at least 0.4 ns of these
+slacks. Outside the chains the two clocks meet only at the functional
+crossings, whose D and enable pins capture nothing while ``scan_en`` is
+high.
 
 The shift-mode figures of the ECO's database, from which the views are
 written, are listed below.
