@@ -131,11 +131,11 @@ proc under_strap {x} {
 proc place_pins {names edge start pitch layers} {
     set index 0
     set offset $start
-    # A vertical group starts 0.008 um above a multiple of 0.192 um, the phase of the notch's pins in runs 09 to 13,
-    # so that a track of its own layer runs through every pin, 4 nm from the centre of an M4 pin and 8 nm from that
-    # of an M6 pin.
+    # A vertical group starts 0.080 um above a multiple of 0.192 um, the west edge's phase in runs 09 to 13: its M6
+    # pins lie on M6 tracks and its M4 pins 20 nm above an M4 track. With the M6 pins 8 nm off their tracks, the
+    # west edge broke the V6 spacing rule (V6.S.1-2-3) at its M6 pins in run 17.
     if {$edge in {east west}} {
-        set offset [expr {0.008 + round(($offset - 0.008) / 0.192) * 0.192}]
+        set offset [expr {0.080 + round(($offset - 0.080) / 0.192) * 0.192}]
     }
     foreach name $names {
         set layer [lindex $layers [expr {$index % 2}]]
