@@ -33,6 +33,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 14   2026-12-27  363e9f8  detailed route  +30.3     0         +11.9      0         16,688  \-        \-
 15   2026-12-27  29346ee  detailed route  +30.6     0         +11.0      0         16,882  \-        \-
 16   2026-12-27  a1ff756  detailed route  +30.0     0         +10.1      0         16,866  \-        \-
+17   2026-12-27  e84b1bc  GDS, sign-off   +56.2     0         -3.7       0         0       10,589    81,224
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -58,6 +59,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run14.rst``: the 3:2 die and the fixed coefficient store; detailed routing stopped on the notch's M4 pins.
 - ``run15.rst``: the edge pins at a new track phase; detailed routing stopped on the same pins.
 - ``run16.rst``: a track through every edge pin; detailed routing stopped on the notch's M4 pins again.
+- ``run17.rst``: 0.254 um notch M4 pins; routed clean, and the frozen block's sign-off failed on four layout checks.
 - ``eco_run13.rst``: the kit-update ECO on run 13 and its sign-off (release 1.0).
 - ``release_run13.rst``: the release run of the ECO configuration on run 13 (release 1.0).
 - ``worst_paths_eco_run13.rst``: the worst setup path at SS and hold path at FF of the ECO'd block of release 1.0.
