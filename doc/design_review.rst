@@ -277,10 +277,12 @@ The findings, their severity and their fixes are listed in the table below.
 ----------------------------------------------------------------------
 
 The results of the checks named above are listed below. The bench,
-coverage and mutant figures come from the sign-off command on the frozen
-RTL (commit f8fd408), and the layout figures from the whole sign-off runs
-on flow run 13 and its ECO, both from one ``make signoff`` at commit
-ad2b5d4 from an empty build folder (runs/run13.rst, runs/eco_run13.rst).
+coverage and mutant figures come from the sign-off command on the RTL of
+commit 0e0e33c, in the whole sign-off run on flow run 17 (runs/run17.rst).
+The layout figures come from the whole sign-off runs on flow run 13 and
+its ECO, both from one ``make signoff`` at commit ad2b5d4 from an empty
+build folder (runs/run13.rst, runs/eco_run13.rst), which are release 1.0
+on the earlier outline. The layout of run 17 does not sign off yet.
 
 =====================================  ======================================
 Check                                  Result
