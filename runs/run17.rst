@@ -124,6 +124,21 @@ Die bounding box                         59,897 um2                59,837 um2
 SLVT share                               20.12 %                   19.93 %
 =======================================  ========================  ========================
 
+Every path class keeps more than the 40 ps that the plan holds for the kit update at SS (``make path-classes`` on
+the sign-off parasitics):
+
+=========================  ======  =========
+Class                       Slack  Endpoints
+=========================  ======  =========
+coefficient read           +394.0       2912
+apply multiplier pipeline  +668.5       4557
+inversion lane              +56.2       1551
+inversion control           +96.8       2176
+pilot accumulation         +237.2       2517
+link ports                 +162.9        156
+clock-domain crossings     +485.8        105
+=========================  ======  =========
+
 The own checks (runs/own_checks.txt) passed for the four-state check, utilization, the floorplan and scan targets,
 the SLVT share and the scan flush of all 16 chains (731 shift cycles). Two failed::
 
