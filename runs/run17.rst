@@ -145,8 +145,11 @@ the SLVT share and the scan flush of all 16 chains (731 shift cycles). Two faile
     clock balance: FAIL worst gate u_pilot_acc/u_total_gate/u_icg +42.1 ps from the ungated mean of clk_main, 5 of 50 gates outside 30 ps at SS
     path skew: FAIL 60 of 82 register paths under 150 ps of slack pay more than 30 ps of skew at SS, worst +64.8 ps
 
-Together with the port-register skew and the clock-pin slew, they show a clock tree that is less even than run
-13's, where the worst gate stood at +24.0 ps and the worst path at +28.3 ps. The cause was not looked into. Run
+The five gates outside the bound have no delay stage to trim and are all later than the ungated flops: four of
+the pilot accumulator (``u_total_gate`` +42.1 ps, ``u_hold_gate`` +38.1 ps, word gates 0 and 1 at +32.9 and
++31.0 ps) and the register file's ``u_pilot_gate`` (+34.7 ps), where the tree stage had estimated every gate
+within 16.4 ps. Together with the port-register
+skew and the clock-pin slew, they show a clock tree that is less even than run 13's, where the worst gate stood at +24.0 ps and the worst path at +28.3 ps. The cause was not looked into. Run
 17's tree stage ran on fourteen threads, where every earlier tree ran on eight, and the floorplan moved the notch
 and its pins.
 
