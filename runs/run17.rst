@@ -160,4 +160,5 @@ integration notes (section 9) give their slacks and the phase that the test cloc
 ---------
 
 The kit-update ECO on run 17, the sign-off of its configuration, the hand-off views and the release run were not
-run, because the frozen block does not sign off. CI was not run on the commits after 0f555b9.
+run, because the frozen block does not sign off. CI (.ci/run, empty HOME) passed at commit 0297c43, which holds
+the fixes of b1a346c and 01da6a9, in 18 minutes.
