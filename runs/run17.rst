@@ -87,7 +87,9 @@ stitched after placement, so a scan input has a cell in front of its first flop 
 put one. Twelve of the sixteen got a hold or wire buffer in run 17, and ``scan_in[9]``, ``[11]``, ``[12]`` and
 ``[15]`` none. In run 13 the same path from ``scan_in[11]`` was the worst hold path of the block at +3.4 ps.
 Commit b1a346c makes the stitch put a BUFx2 at the pin of every scan input that has no buffer (tried on run 17's
-placed database: all 16 buffered, the chains unchanged) and is not laid out yet.
+placed database: all 16 buffered, the chains unchanged) and is not laid out yet. The floorplan check now follows
+a chain's start through buffers to its port. It passes that trial database and run 17's own, and it fails a copy
+of the trial database with one buffer's input disconnected (15 chains start at scan_in).
 
 The third is one target input register, ``u_apply/in_data_q[19]``, clocked 63.0 ps before the mean arrival of
 the 152 port registers at SS, 4.9 ps over the 58.1 ps allowed. The tree stage had estimated the worst port
