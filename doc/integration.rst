@@ -451,12 +451,12 @@ asserted asynchronously and released synchronously by a reset
 synchronizer in its own domain, and each domain also samples the other
 domain's reset pin through two flops.
 
-==============  ============================  ========  ===========  ===============  ================
-Reset           Pin                           Domain    Minimum low  clk_reg cycles   clk_main cycles
-==============  ============================  ========  ===========  ===============  ================
-``rst_main_n``  South edge, x = 76.668, M5    clk_main  40 ns        4                35
-``rst_reg_n``   North edge, x = 20.604, M5    clk_reg   40 ns        4                35
-==============  ============================  ========  ===========  ===============  ================
+==============  ============================  ========  ==============================
+Reset           Pin                           Domain    Minimum low
+==============  ============================  ========  ==============================
+``rst_main_n``  South edge, x = 76.668, M5    clk_main  40 ns, four ``clk_reg`` cycles
+``rst_reg_n``   North edge, x = 20.604, M5    clk_reg   40 ns, four ``clk_reg`` cycles
+==============  ============================  ========  ==============================
 
 Both clocks must run while a reset is low, because the minimum length
 counts the edges that carry a main reset into the register domain

@@ -76,9 +76,12 @@ including inside a bin, and the count advances only on accepted samples.
 
 ``tgt_ready`` is a register. It changes only between bins, so once it is
 high for stream 0 of a bin it stays high until stream 3 of that bin has
-been accepted. It is high while the output FIFO has no backlog. When the
-IFFT stalls it falls at the next bin boundary and rises again only after
-the backlog has drained. With ``ifft_ready`` held high, ``tgt_ready`` never
+been accepted. At each edge after which no bin is partly accepted,
+``tgt_ready`` takes the inverse of the backlog in the cycle before that
+edge. There is a backlog while a sample waits behind the port register,
+or while the port register holds a sample and ``ifft_ready`` is low. When
+the IFFT stalls it therefore falls at the next bin boundary and rises
+again only after the backlog has drained. With ``ifft_ready`` held high, ``tgt_ready`` never
 falls after reset, so the link sustains one sample per clock.
 
 ----------------------------------------------------------------------
@@ -118,7 +121,9 @@ cycles while ``ifft_ready`` is high, where L is the constant latency and
 a_s the acceptance cycle of stream s, because all outputs of a bin wait
 for stream 3. Samples held in the FIFO during an IFFT stall are later by
 the stall, and bins accepted after ``tgt_ready`` has risen again are back
-at L.
+at L. ``ifft_valid`` is high at every edge at which the oldest probe
+sample not yet transferred is due, that is, at or after the edge that the
+latency L or the gap formula gives for it.
 
 ----------------------------------------------------------------------
 4  Pilot link
@@ -174,9 +179,12 @@ Phase  Action
        once it has seen ``reg_ack`` low.
 =====  ================================================================
 
-The request is captured by a ``clk_reg`` register, synchronized into
-``clk_main`` by two flops and performed at a ``clk_main`` edge, where the
-register file lives. The block returns an acknowledge level that two
+The request is captured at the first ``clk_reg`` edge after the one that
+raises ``reg_req``, passes a second ``clk_reg`` register at the next edge
+and two ``clk_main`` flops, and the access is performed at the third
+``clk_main`` edge after that second ``clk_reg`` edge, or the fourth when a
+synchronizer takes an extra cycle. The register file lives in the
+``clk_main`` domain. The block returns an acknowledge level that two
 ``clk_reg`` flops synchronize, and ``reg_rdata`` is loaded from the
 main-domain read data when the synchronized acknowledge rises. Address,
 write data and read data cross as data qualified by the handshake. While
@@ -186,8 +194,8 @@ synchronizer takes an extra cycle, and falls as long after ``reg_req``
 falls. A master must rely on the handshake only, and a testbench may treat
 more than six ``clk_reg`` cycles in either direction as a failure.
 
-A read returns the state at the ``clk_main`` edge at which the access is
-performed. A write takes effect at that edge. A calibration start sets
+A read returns the state held just before the ``clk_main`` edge at which
+the access is performed. A write takes effect at that edge. A calibration start sets
 phase 1 and copies LAMBDA and PILOT there too, but it reaches the pilot
 link one ``clk_main`` edge later, and a swap request is armed one edge
 later. A ``plt_first`` accepted at the write edge itself is therefore
@@ -252,17 +260,27 @@ Bits     Field                           Meaning
                                          frame start
 [8]      Target framing                  See section 8.2
 [9]      Pilot framing                   See section 8.3
-[10]     Pilot saturation                A pilot sum was saturated to 20 bits
+[10]     Pilot saturation                A pilot sum was saturated to 20
+                                         bits. Set at the seventh
+                                         ``clk_main`` edge after the
+                                         acceptance of the last sample of
+                                         a sub-band's 64 samples whose sum
+                                         saturated.
 [11]     Coefficient saturation          A coefficient or an internal word
                                          of the inversion saturated, or a
-                                         pivot was not positive
+                                         pivot was not positive. Set once
+                                         for each sub-band that saturates,
+                                         one edge before the macro
+                                         performs that sub-band's last
+                                         write.
 [12]     Refused start                   A calibration start was refused
 =======  ==============================  ======================================
 
 REFRESH_TIME holds the length of the last completed refresh in
 ``clk_main`` cycles. It counts from the first cycle of phase 3 to the
 cycle that begins at the edge where the macro performs the last shadow
-write, so phase 3 lasts REFRESH_TIME + 1 cycles. The workload run of the
+write, so phase 3 lasts REFRESH_TIME + 1 cycles. It does not depend on
+the data. The workload run of the
 testbench reads 76,565 with one inversion lane (about 299 cycles per
 sub-band), against the specification's limit of 131,072.
 
@@ -292,10 +310,11 @@ Step  Event                                       Visible in STATUS
                                                   pending cleared
 ====  ==========================================  =========================
 
-The swap takes effect at the frame start, so the whole frame uses the new
-coefficients. A measurement lasts 4N x 16,384 accepted pilot samples.
-Phase 3 begins at the edge after the last pilot sums have been written,
-and the valid bit of the shadow bank clears one edge later, when the
+A swap takes effect with a frame start (section 8.2), so the whole frame
+uses the new coefficients. A measurement lasts 4N x 16,384 accepted pilot samples.
+Phase 3 begins at the eighth ``clk_main`` edge after the acceptance of
+the last pilot sample, when the last pilot sums have been written, and the
+valid bit of the shadow bank clears one edge later, when the
 refresh start reaches the coefficient store. At the end of the refresh
 the shadow bank becomes valid one edge before the phase returns to 0.
 
@@ -340,13 +359,16 @@ Register and calibration cases have the outcomes listed below.
        values.
    * - SWAP_MODE written while a refresh result is fresh
      - Acts at once. Setting it to 1 makes the swap pending, and setting it
-       to 0 withdraws a pending swap unless a request is armed.
+       to 0 withdraws a pending swap unless a request is armed. A frame
+       start accepted at the write edge uses the new value.
    * - Swap request during a refresh
      - Armed. The swap happens at the first frame start after the refresh
        completes, with the new coefficients.
    * - Swap request with no fresh result
      - Armed until the next refresh completes, then served at the first
-       frame start. A second request while armed has no further effect.
+       frame start. A second request while armed has no further effect. A
+       request written at the edge that accepts the frame start of a swap
+       is used up by that swap.
    * - Calibration started while a result is fresh but not pending (manual
        mode, no request)
      - Accepted. The refresh start clears the fresh flag and the shadow
@@ -354,8 +376,7 @@ Register and calibration cases have the outcomes listed below.
        SWAP_MODE set to 1, in phase 1 or 2 makes it pending before the
        refresh starts, and it is then swapped in at the next frame start.
        A frame start accepted at the edge at which phase 3 begins still
-       takes the pending swap, and the refresh then clears and writes the
-       other bank.
+       takes that swap, and the refresh then writes the other bank.
    * - Second and later calibrations
      - Each is swapped in once. After a swap the fresh flag is clear, no
        further swap is pending, and the next start is accepted.
@@ -383,8 +404,9 @@ target framing flag (STATUS[8]).
    * - Case
      - Outcome
    * - Samples after a main reset, before the first ``tgt_first``
-     - Unaligned. Each accepted sample gives a zero probe sample, no frame
-       starts and no flag is set.
+     - Unaligned. The accepted samples form bins of four counted from the
+       reset, each bin gives four zero probe samples, no frame starts and
+       no flag is set.
    * - First ``tgt_first`` after a main reset
      - Takes position 0 without a flag. A bin that was cut short by it is
        dropped.
@@ -407,8 +429,8 @@ target framing flag (STATUS[8]).
      - Order and count are kept. ``tgt_ready`` is low while a backlog
        exists.
    * - Swap pending at a frame start during a stall
-     - The swap happens at the acceptance of the sample at position 0,
-       whatever the output side is doing.
+     - The swap takes effect at the ``clk_main`` edge after the acceptance
+       of the sample at position 0, whatever the output side is doing.
 
 8.3  Pilot link
 ===============
@@ -450,8 +472,8 @@ samples since the measurement started.
 
 Each reset is asserted asynchronously and released synchronously in its
 own domain, and each domain also synchronizes the other domain's reset on
-assertion and release. Both resets must be held low for at least 40 ns
-(4 ``clk_reg`` cycles, 35 ``clk_main`` cycles) with both clocks running.
+assertion and release. Both resets must be held low for at least 40 ns, four ``clk_reg``
+cycles, with both clocks running.
 The state of each port during a reset is listed below.
 
 ==============  =====================================  =========================
@@ -492,7 +514,7 @@ below.
    * - Main reset during a register access, ``reg_ack`` seen high before
        it falls
      - The access was performed before the reset and is not performed
-       again. A write then returns to its reset value with the rest of the
+       again. A read returns the value read then. A write then returns to its reset value with the rest of the
        register file, and a calibration that it started is aborted.
    * - Main reset during a register access, ``reg_ack`` not yet seen
      - The access is performed after both domains have left reset, even if
@@ -501,8 +523,9 @@ below.
    * - Request raised during a main reset or just after it
      - Answered after both domains have left reset.
    * - Register reset during a register access
-     - The access is performed once or not at all, and never after the
-       reset. The master reads back what it needs.
+     - The access is performed once or not at all, and not after the third
+       ``clk_main`` edge after ``rst_reg_n`` falls. The master reads back
+       what it needs.
    * - Register reset during a calibration or traffic
      - No effect. Register contents, calibration and links are unaffected.
    * - Request raised in the first ``clk_reg`` cycle after the register

@@ -441,22 +441,27 @@ flag, so the coefficients no longer follow the requested regularization.
 The cap can act only for a weak chamber, with abs(H)max below 0.5.
 
 The accuracy of the reference model against the exact inverse of the same
-pilot sums is listed below, as the worst error over 40 random chambers per
-line with sigma_min of 0.3 and 1.0.
+pilot sums is listed below, as the worst error of any coefficient part over
+2,048 random chambers per line, 1,024 each with sigma_min of 0.3 and 1.0,
+one pilot frame and the smallest shift that keeps the pilot sums within
+20 bits (tests/model/accuracy_table.py, seed 1; the RTL is bit-exact to
+the model).
 
-================  ============  ==============  ============
-Condition number  lambda = 0    lambda = 2^-10  lambda = 2^-4
-================  ============  ==============  ============
-1                 0.57 LSB      0.58 LSB        0.55 LSB
-3                 0.61 LSB      0.62 LSB        0.54 LSB
-10                1.23 LSB      1.07 LSB        0.65 LSB
-30                10.3 LSB      6.5 LSB         2.0 LSB
-100               61 LSB        69 LSB          14 LSB
-================  ============  ==============  ============
+================  ==========  ==============  =============
+Condition number  lambda = 0  lambda = 2^-10  lambda = 2^-4
+================  ==========  ==============  =============
+1                 0.59 LSB    0.60 LSB        0.56 LSB
+3                 0.63 LSB    0.64 LSB        0.58 LSB
+10                1.62 LSB    1.66 LSB        0.87 LSB
+30                12.20 LSB   10.38 LSB       3.53 LSB
+100               688.26 LSB  1116.30 LSB     73.85 LSB
+================  ==========  ==============  =============
 
-Up to a condition number of 10 the result is within about one LSB. Above
-that the error grows with the square of the condition number, because G
-squares it, and a lambda near sigma_min^2 keeps it small. An identity
+Up to a condition number of 10 the result is within 2.5 LSB; seeds 2 and
+3 of the same script gave at most 1.75 LSB there. Up to 30 the error
+grows about with the square of the condition number, because G squares
+it, and a lambda near sigma_min^2 keeps it small. A condition number of 100
+lies outside the range of the inversion words (kappa <= 30 above). An identity
 chamber, with S = 2^(16 + log2n - sh) (1 + j) on the diagonal and
 16 + log2n - sh <= 18, gives 2048 on the diagonal of C and zero elsewhere
 for LAMBDA of 0 and 1. Two sub-bands whose sums differ by a factor of 16
@@ -603,14 +608,13 @@ main side by the same count, and the same 40 ns is used for it so that one
 rule covers both. The resulting minimum lengths are listed below, with
 both clocks running.
 
-==============  ============  ===============  ================
-Reset           Length        clk_reg cycles   clk_main cycles
-==============  ============  ===============  ================
-``rst_main_n``  40 ns         4                35
-``rst_reg_n``   40 ns         4                35
-==============  ============  ===============  ================
+==============  ===================================
+Reset           Minimum length
+==============  ===================================
+``rst_main_n``  40 ns, four ``clk_reg`` cycles
+``rst_reg_n``   40 ns, four ``clk_reg`` cycles
+==============  ===================================
 
-35 ``clk_main`` cycles are 40.7 ns, the first whole count above 40 ns.
 The unit bench of the register port fails with a main reset of 30 to
 34 ns and passes from 36 ns, so the 40 ns rule keeps 4 ns of margin.
 
