@@ -58,7 +58,40 @@ clock_tree_synthesis \
 # The leaves of the pilot accumulator's gated branches span up to 58 um and gave 109 ps of clock-pin slew at TT
 # against the kit's 60 ps, so long clock wires are buffered again at a shorter length. A length of 20 um put
 # chains of small buffers on the trunk and spread the arrivals by 144 ps within the inversion lane (run 07).
+set before_repair [lsort [lmap inst [$block getInsts] { $inst getName }]]
 repair_clock_nets -max_wire_length 35
+
+# The long-wire repair also puts repeaters on the branches of the trunk, where the tree builder has already
+# balanced the wires, so a branch with more of them arrives later: in run 17 a launch path in the inversion lane
+# passed five such repeaters and its capture path two, 63 ps of skew. Only the repeaters on leaf nets, which drive
+# register clock pins, are kept, and each trunk net goes back to its builder's buffer.
+proc register_clock_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]])} {
+            return 1
+        }
+    }
+    return 0
+}
+set trunk_repeaters 0
+foreach inst [$block getInsts] {
+    if {[lsearch -sorted $before_repair [$inst getName]] >= 0} continue
+    set input  [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set in_net  [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [register_clock_load $out_net]} continue
+    set loads [lmap iterm [$out_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    foreach iterm [$inst getITerms] { $iterm disconnect }
+    foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
+    odb::dbNet_destroy $out_net
+    odb::dbInst_destroy $inst
+    incr trunk_repeaters
+}
+puts "trunk repeaters removed [format %3d $trunk_repeaters]"
 
 # The global router keeps leaf nets on the signal layers. In run 06 a repeater stood 35 um from its 14 flops,
 # the leaf went over M2 and M3 for 72 um, and the flops saw 74 ps at TT. Each repeater of a leaf is moved to
@@ -301,6 +334,155 @@ proc measure_gates {} {
     }
     return $worst
 }
+
+# ------------------------------------------------------------------
+# Leaves of the ungated trees level with their mean
+# ------------------------------------------------------------------
+
+# The builder balances its levels, not the wires between them, and the leaves of the register tree spread over
+# 100 ps at SS (standard deviation 16 ps on run 18's placement). A launch on a late leaf into a capture on an
+# early one pays that spread as skew (run 17: 60 of 82 paths under 150 ps of slack paid more than 30 ps). Each
+# leaf buffer of an ungated tree whose flops' mean arrival lies more than leaf_tolerance before the ungated mean
+# gets a chain of delay buffers at its input, and a leaf that lies after it moves its input one tree level up,
+# as the clock gates do below. The drift of a leaf from this estimate to the routed extraction had a standard
+# deviation of 5 ps on run 17, so the levels found here hold after routing.
+set leaf_tolerance 11.0
+
+proc leaf_flops {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend pins "[[$iterm getInst] getName]/CLK" }
+    }
+    return $pins
+}
+
+# Rebuilds the chain ahead of a leaf buffer with the given number of stages, from its source net to its input
+proc set_leaf_chain {index stages} {
+    global leaves delay_buffer
+    set block [ord::get_db_block]
+    set leaf [lindex $leaves $index]
+    set inst [dict get $leaf inst]
+    set pin  [$inst findITerm A]
+    foreach buffer [dict get $leaf chain] {
+        set net [[$buffer findITerm Y] getNet]
+        foreach iterm [$buffer getITerms] { $iterm disconnect }
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        odb::dbInst_destroy $buffer
+    }
+    $pin disconnect
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    set net [dict get $leaf source]
+    set chain {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name "clkleaf_${index}_$stage"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "net_$name"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        lappend chain $buffer
+    }
+    $pin connect $net
+    dict set leaf chain $chain
+    dict set leaf stages $stages
+    lset leaves $index $leaf
+}
+
+proc measure_leaves {} {
+    global leaves
+    set ungated [flop_means 0]
+    set worst 0.0
+    foreach index [lsearch -all $leaves *] {
+        set leaf [lindex $leaves $index]
+        set error [expr {[mean_arrival [dict get $leaf flops]] - [dict get $ungated [dict get $leaf port]]}]
+        dict set leaf error $error
+        lset leaves $index $leaf
+        set worst [expr {max($worst, abs($error))}]
+    }
+    return $worst
+}
+
+proc keep_best_leaves {} {
+    global leaves
+    foreach index [lsearch -all $leaves *] {
+        set leaf [lindex $leaves $index]
+        if {![dict exists $leaf best] || abs([dict get $leaf error]) < abs([lindex [dict get $leaf best] 1])} {
+            dict set leaf best [list [dict get $leaf stages] [dict get $leaf error] [dict get $leaf source]]
+        }
+        lset leaves $index $leaf
+    }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    set input  [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [$output getNet]
+    set source [$input getNet]
+    if {$net eq "NULL" || $source eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set flops [leaf_flops $net]
+    if {![llength $flops]} continue
+    set port [clock_port $source 0]
+    if {$port eq ""} continue
+    lappend leaves [dict create inst $inst port $port flops $flops source $source chain {} stages 0 error 0.0]
+}
+puts "ungated leaves      [format %7d [llength $leaves]]"
+puts [format "ungated leaves start worst %5.1f ps from the ungated mean" [measure_leaves]]
+keep_best_leaves
+
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach index [lsearch -all $leaves *] {
+        set leaf [lindex $leaves $index]
+        set error  [dict get $leaf error]
+        set stages [dict get $leaf stages]
+        if {abs($error) <= $leaf_tolerance} continue
+        if {$error > 0 && $stages == 0} {
+            set parent [driver_input [dict get $leaf source]]
+            if {$parent eq "" || $parent eq "NULL" || [clock_port $parent 0] eq ""} continue
+            dict set leaf source $parent
+            lset leaves $index $leaf
+            set_leaf_chain $index 0
+            incr changed
+            continue
+        }
+        set wanted [expr {max(0, $stages + int(round(-$error / $stage_guess)))}]
+        if {$wanted == $stages} continue
+        set_leaf_chain $index $wanted
+        incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    puts [format "ungated leaves round %d %4d changed, worst %5.1f ps from the ungated mean" \
+        $round $changed [measure_leaves]]
+    keep_best_leaves
+}
+
+set changed 0
+foreach index [lsearch -all $leaves *] {
+    set leaf [lindex $leaves $index]
+    lassign [dict get $leaf best] stages error source
+    if {$stages == [dict get $leaf stages] && $source eq [dict get $leaf source]} continue
+    dict set leaf source $source
+    lset leaves $index $leaf
+    set_leaf_chain $index $stages
+    incr changed
+}
+estimate_parasitics -placement
+set outside 0
+set stages 0
+foreach leaf $leaves { incr stages [dict get $leaf stages] }
+puts [format "ungated leaves final %4d changed, worst %5.1f ps from the ungated mean, %d delay buffers" \
+    $changed [measure_leaves] $stages]
+foreach leaf $leaves { if {abs([dict get $leaf error]) > $leaf_tolerance} { incr outside } }
+puts "ungated leaves outside [format %4d $outside] of [llength $leaves]"
 
 set gates {}
 foreach inst [$block getInsts] {
