@@ -164,8 +164,8 @@ foreach pin [all_registers -clock clk_main -clock_pins] {
 }
 set main_flops [lsort -unique $main_flops]
 
-# Each gate of clk_main with its flops and its delay chain (the clkdelay buffers that flow/cts.tcl adds ahead of
-# the gate's clock pin, nearest the gate first)
+# Each gate of clk_main with its flops, its delay chain (the clkdelay buffers that flow/cts.tcl adds ahead of the
+# gate's clock pin, nearest the gate first) and the clock buffers of its own tree, nearest the gate first
 set gated {}
 set gates {}
 foreach inst [$block getInsts] {
@@ -179,7 +179,22 @@ foreach inst [$block getInsts] {
             {set driver [driver_inst [[$driver findITerm A] getNet]]} {
         lappend chain $driver
     }
-    lappend gates [list $inst $flops $chain]
+    set subtree {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+                set output [[$iterm getInst] findITerm Y]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                lappend subtree [$iterm getInst]
+                lappend next [$output getNet]
+            }
+        }
+        set nets $next
+    }
+    lappend gates [list $inst $flops $chain $subtree]
 }
 set gated [lsort -unique $gated]
 set ungated [lmap name $main_flops { expr {[lsearch -sorted $gated $name] >= 0 ? [continue] : $name} }]
@@ -219,7 +234,7 @@ proc hold_cells {path_end} {
 # Lengthens the hold paths launched by flops until none lies below floor. Returns 1 and the swaps made
 # ({name old new} each), or 0 and the swaps made before it gave up.
 proc lengthen_launched {flops floor setup_floor} {
-    global block
+    global block trims
     set made {}
     set cells [get_cells -of_objects [get_pins $flops]]
     for {set round 0} {$round < 6} {incr round} {
@@ -232,6 +247,8 @@ proc lengthen_launched {flops floor setup_floor} {
         set changed 0
         foreach names $paths {
             foreach name $names {
+                # A clock cell that the trim made faster is not slowed again.
+                if {[dict exists $trims $name]} continue
                 set inst   [$block findInst $name]
                 set master [[$inst getMaster] getName]
                 set target [slower $master]
@@ -250,20 +267,25 @@ proc lengthen_launched {flops floor setup_floor} {
     return [list [expr {[launch_hold $flops] >= $floor}] $made]
 }
 
+# A late gate's delay chain goes to a faster Vt first. A gate with no chain, or one whose chain is already at the
+# fastest Vt, then speeds up the gate itself and its own tree from the gate down: in run 17 the pilot accumulator's
+# gates had no chain and came 31 to 42 ps late after routing, which the trim could not reach.
 proc trim_pass {} {
     global block gates ungated gate_target eco_hold_margin trims swaps
     set ungated_mean [mean_arrival $ungated]
     set count 0
     foreach gate $gates {
-        lassign $gate inst flops chain
-        if {![llength $chain]} continue
+        lassign $gate inst flops chain subtree
+        set candidates [lmap cell [concat $chain [list $inst] $subtree] {
+            expr {[dict exists $swaps [$cell getName]] ? [continue] : $cell}
+        }]
         set offset [expr {[mean_arrival $flops] - $ungated_mean}]
         set setup_floor [expr {min([setup_slack], 40.0)}]
         set hold_floor [expr {min([launch_hold $flops], $eco_hold_margin)}]
         set swapped 1
         while {$offset > $gate_target && $swapped} {
             set swapped 0
-            foreach buffer $chain {
+            foreach buffer $candidates {
                 set master [[$buffer getMaster] getName]
                 set target [faster $master]
                 if {$target eq "" || ![swap $buffer $target]} continue
@@ -304,7 +326,7 @@ proc gate_table {} {
     set ungated_mean [mean_arrival $ungated]
     set lines [format "ungated flops of clk_main: %d, mean %.1f ps at SS" [llength $ungated] $ungated_mean]
     foreach gate $gates {
-        lassign $gate inst flops chain
+        lassign $gate inst flops chain subtree
         set vts [lmap buffer $chain { regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] {} }]
         lappend lines [format "%-56s %d stages (%-8s) %6.1f ps from the ungated mean" [$inst getName] \
                            [llength $chain] [join $vts ,] [expr {[mean_arrival $flops] - $ungated_mean}]]
@@ -319,7 +341,7 @@ proc gate_table {} {
 # Each hold path short of the margin gets its cells swapped to a slower Vt, from the endpoint back and its capture
 # flop last, while the worst setup slack does not fall below where it stood and 40 ps.
 proc hold_pass {} {
-    global block eco_hold_margin swaps
+    global block eco_hold_margin swaps trims
     set total 0
     for {set round 0} {$round < 8} {incr round} {
         # Path objects do not outlive a swap, so each short path is read as a list of instance names first.
@@ -351,6 +373,8 @@ proc hold_pass {} {
         foreach names $paths {
             set setup_before [setup_slack]
             foreach name $names {
+                # A clock cell that the trim made faster is not slowed again.
+                if {[dict exists $trims $name]} continue
                 set inst   [$block findInst $name]
                 set master [[$inst getMaster] getName]
                 set target [slower $master]
@@ -383,6 +407,13 @@ proc hold_pass {} {
 # the parasitics, and the hold step reads them again once the trim has moved the mean and repairs what is short.
 if {$step eq "hold"} {
     set swaps {}
+    # The clock cells that the plan's trim made faster stay as they are.
+    set trims {}
+    foreach gate $gates {
+        foreach cell [concat [lindex $gate 2] [list [lindex $gate 0]] [lindex $gate 3]] {
+            dict set trims [$cell getName] [[$cell getMaster] getName]
+        }
+    }
     set held [hold_pass]
     set short [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
     puts "after hold step: $held cells to a slower Vt; [summary]; $short endpoints below zero hold"
