@@ -88,9 +88,9 @@ that of neighbouring pins.
 =====================================  ====  ======================  ======  =======  =======  =========
 Group                                  Pins  Edge                    Layers  First    Last     Pitch
 =====================================  ====  ======================  ======  =======  =======  =========
-``tgt_*``                              35    Notch inner edge,       M4, M6  121.544  154.184  0.96 um
+``tgt_*``                              35    Notch inner edge,       M4, M6  121.616  154.256  0.96 um
                                              x = 224.694
-``ifft_*``                             35    West, x = 0             M4, M6  73.544   106.184  0.96 um
+``ifft_*``                             35    West, x = 0             M4, M6  73.616   106.256  0.96 um
 ``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North, y = 199.728      M5      20.508   32.796   0.096 um
 ``plt_*``                              35    South, y = 0            M5      170.604  197.100  0.384 um
 ``scan_*``, ``rst_main_n``             34    South, y = 0            M5      42.108   106.428  0.96 um

@@ -800,8 +800,10 @@ and ends on the die edge, except the M4 pins on the notch's inner edge,
 which are 0.254 um long. Their inner end then crosses the M3 and M5
 tracks as it did at the notch edge of runs 09 to 13. At 0.2 um, with the
 notch edge at x = 224.694, the router joined none of them (runs 14 to 16).
-The vertical groups start 0.008 um above a multiple of 0.192 um, so that
-a track of the pin's own layer runs through every pin. The pins are placed by coordinates, because automatic pin
+The vertical groups start 0.080 um above a multiple of 0.192 um, so that
+every M6 pin lies on an M6 track, with its M4 pins 20 nm above an M4
+track. With the M6 pins 8 nm off their tracks, the west edge broke the V6
+spacing rule (V6.S.1-2-3) at its M6 pins in run 17. The pins are placed by coordinates, because automatic pin
 placement is not reliable on a polygon die. Pins on the north and south
 edges skip the positions of the M9 straps, because the stacked vias of
 the edge rail run up under them. The pin groups are listed below, as
@@ -811,8 +813,8 @@ placed by the floorplan of run 17.
 Group                                  Pins  Place
 =====================================  ====  =========================================
 ``tgt_*``                              35    Notch inner edge (x = 224.69),
-                                             y = 121.5 to 154.2
-``ifft_*``                             35    West edge, y = 73.5 to 106.2
+                                             y = 121.6 to 154.3
+``ifft_*``                             35    West edge, y = 73.6 to 106.3
 ``plt_*``                              35    South edge, x = 170.6 to 197.1, from the
                                              mouth of pilot channel A
 ``reg_*``, ``clk_reg``, ``rst_reg_n``  75    North edge, x = 20.5 to 32.8, mouth of
