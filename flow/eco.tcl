@@ -335,6 +335,111 @@ proc gate_table {} {
 }
 
 # ------------------------------------------------------------------
+# Skew on the near-critical register paths
+# ------------------------------------------------------------------
+
+# The plan bounds the clock skew that a register path of clk_main with less than 150 ps of setup slack at SS pays,
+# the late arrival at its launching clock pin less that at its capturing one, at 30 ps (its clocking section; the
+# own check checks/path_skew.py reads it on the sign-off's parasitics). In run 19 all 208 paths over it were
+# launched by one flop of the inversion control, on a leaf that the tree stage had delayed for the early flops on
+# its parent net. The launching clock's own cells, those that the capture clock does not share, go to a faster Vt
+# from the leaf up, one at a time, while the worst skew falls, setup at SS stays above where it stood and 40 ps,
+# and the hold of the paths that the faster clock launches stays above where it stood and the hold margin.
+set skew_target 25.0
+set skew_window 150.0
+
+# The clock cells from a clock pin up to the clock port, nearest the pin first
+proc clock_cells {pin_name} {
+    set cells {}
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_inst $net]
+        if {$driver eq ""} break
+        lappend cells $driver
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+# Judged paths as {skew launch-pin capture-pin}, worst skew first
+proc skew_paths {} {
+    global skew_window
+    set rows {}
+    foreach path_end [find_timing_paths -path_delay max -scenes ss -slack_max $skew_window \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        set launch_clock [get_property $path_end startpoint_clock]
+        set capture_clock [get_property $path_end endpoint_clock]
+        if {$launch_clock eq "NULL" || $capture_clock eq "NULL"} continue
+        if {[get_name $launch_clock] ne "clk_main" || [get_name $capture_clock] ne "clk_main"} continue
+        set capture [get_property $path_end endpoint_clock_pin]
+        if {$capture eq "NULL"} continue
+        set start [get_full_name [get_property $path_end startpoint]]
+        if {[string first / $start] < 0} continue
+        set capture [get_full_name $capture]
+        set launch "[file dirname $start]/CLK"
+        set skip 0
+        foreach name [list $launch $capture] {
+            set master [[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} { set skip 1 }
+        }
+        if {$skip} continue
+        lappend rows [list $launch $capture]
+    }
+    set paths {}
+    foreach row $rows {
+        lassign $row launch capture
+        lappend paths [list [expr {[late_arrival $launch] - [late_arrival $capture]}] $launch $capture]
+    }
+    return [lsort -real -decreasing -index 0 $paths]
+}
+
+proc worst_skew {} {
+    set paths [skew_paths]
+    if {![llength $paths]} { return 0.0 }
+    return [lindex $paths 0 0]
+}
+
+proc skew_pass {} {
+    global block skew_target eco_hold_margin trims swaps
+    set count 0
+    set tried {}
+    for {set round 0} {$round < 40} {incr round} {
+        set paths [skew_paths]
+        if {![llength $paths] || [lindex $paths 0 0] <= $skew_target} break
+        lassign [lindex $paths 0] worst launch capture
+        set shared [lmap cell [clock_cells $capture] { $cell getName }]
+        set made 0
+        foreach cell [clock_cells $launch] {
+            set name [$cell getName]
+            if {[lsearch -exact $shared $name] >= 0} break
+            if {[dict exists $swaps $name] || [lsearch -exact $tried $name] >= 0} continue
+            set master [[$cell getMaster] getName]
+            set target [faster $master]
+            if {$target eq ""} continue
+            set flops [flops_behind [[$cell findITerm Y] getNet]]
+            if {![llength $flops]} continue
+            set setup_floor [expr {min([setup_slack], 40.0)}]
+            set hold_floor [expr {min([launch_hold $flops], $eco_hold_margin)}]
+            if {![swap $cell $target]} continue
+            if {[setup_slack] < $setup_floor || [launch_hold $flops] < $hold_floor || [worst_skew] >= $worst} {
+                swap $cell $master
+                lappend tried $name
+                continue
+            }
+            dict set trims $name $target
+            incr count
+            set made 1
+            break
+        }
+        if {!$made} break
+    }
+    return $count
+}
+
+# ------------------------------------------------------------------
 # Vt swaps on short hold paths
 # ------------------------------------------------------------------
 
@@ -407,12 +512,13 @@ proc hold_pass {} {
 # the parasitics, and the hold step reads them again once the trim has moved the mean and repairs what is short.
 if {$step eq "hold"} {
     set swaps {}
-    # The clock cells that the plan's trim made faster stay as they are.
+    # Clock cells, which the plan's trim may have made faster, stay as they are.
     set trims {}
-    foreach gate $gates {
-        foreach cell [concat [lindex $gate 2] [list [lindex $gate 0]] [lindex $gate 3]] {
-            dict set trims [$cell getName] [[$cell getMaster] getName]
-        }
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} { set output [$inst findITerm GCLK] }
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        dict set trims [$inst getName] [[$inst getMaster] getName]
     }
     set held [hold_pass]
     set short [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
@@ -439,9 +545,13 @@ if {$step eq "hold"} {
 set trims {}
 set swaps {}
 set before_table [gate_table]
+set skew_before [worst_skew]
 for {set pass 0} {$pass < 4} {incr pass} {
     set trimmed [trim_pass]
     puts "eco pass $pass: $trimmed chain buffers to a faster Vt; [summary]"
+    set skewed [skew_pass]
+    puts [format "eco pass %d: %d launch clock cells to a faster Vt; worst path skew %.1f ps" $pass $skewed [worst_skew]]
+    incr trimmed $skewed
     set held [hold_pass]
     puts "eco pass $pass: $held cells to a slower Vt; [summary]"
     if {!$trimmed} break
@@ -456,7 +566,9 @@ puts "after eco: [dict size $trims] chain buffers faster, [dict size $swaps] cel
 
 set file [open $reports/5_eco.rpt a]
 puts $file "After the ECO: [summary]"
-puts $file "[dict size $trims] clock-gate chain buffers swapped to a faster Vt"
+puts $file "[dict size $trims] clock-gate chain and launch clock cells swapped to a faster Vt"
+puts $file [format "Worst skew of the register paths under %.0f ps of setup slack at SS: %.1f ps before, %.1f ps after" \
+    $skew_window $skew_before [worst_skew]]
 puts $file "[dict size $swaps] cells swapped to a slower Vt, $short endpoints below zero hold\n"
 puts $file "Clock gates before the trim, on the flow's extraction at SS:\n$before_table\n"
 puts $file "Clock gates after the trim:\n[gate_table]\n"

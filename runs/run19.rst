@@ -1,0 +1,83 @@
+Run 19: the three repairs laid out with a levelled register tree
+=================================================================
+
+1 Build
+-------
+
+Run 19 is ``make gds FLOW_THREADS=8`` in a fresh clone. Its synthesis, floorplan, placement and scan stitch are
+those of run 18 (commit 66c68b3, eight threads), copied into its build folder; no script of those stages changed
+after them, so their digests matched and make redid nothing before the tree. The tree stage ran at commit 8dba3ee
+and every later stage at aa71e47 (the hold and trim stage's commit, pulled into the clone while the detailed route
+ran; no script of the route stage changed). The RTL is that of commit 0e0e33c, the fixed coefficient store. The
+table below gives the time at which each stage's database was written (UTC, 27 December).
+
+==========================  ======
+Stage                       Done
+==========================  ======
+Floorplan and scan swap     14:38
+Global placement            14:48
+Detailed placement, stitch  14:50
+Clock tree and repair       16:02
+Global route                16:06
+Detailed route              17:07
+Hold and trim stage, GDS    17:13
+==========================  ======
+
+The floorplan printed::
+
+    floorplan: die 299.592 x 199.728 um, notch 74.898 x 80.118 um, core 295.272 x 195.408 um
+    floorplan: cells 9285.7 um2, macros 18258.2 um2, core 51697.8 um2, utilization 53.28%
+
+Every scan input has its buffer (b1a346c), and the west and notch pin groups start 0.080 um above a multiple of
+0.192 um, with every M6 pin on its track (01da6a9).
+
+2 The clock tree
+----------------
+
+Run 17 failed its own path-skew check (60 of 82 register paths under 150 ps of slack paid more than 30 ps of skew,
+worst 64.8 ps) and its clock balance (five gates 31 to 42 ps late). Its trees were read before this run:
+
+- The worst path's launch and capture clock paths pass the same tree levels and differ only by the repeaters that
+  ``repair_clock_nets -max_wire_length 35`` adds after the tree builder: five on the launch side, two on the
+  capture side, about 21 ps each (63 ps).
+- At the tree stage's own estimate (placement parasitics, SS) the ungated register tree's leaves already spread
+  from 411.7 to 554.5 ps (standard deviation 22.8 ps), and their drift from that estimate to the routed
+  extraction had a standard deviation of only 5.1 ps. The spread is made at the tree stage, not by routing.
+- The pilot accumulator's gates had no delay chain; after routing they stood 31 to 42 ps after the ungated mean,
+  where the tree stage had put them within 10 ps, and the hold and trim stage only trims chains.
+
+Commit 8dba3ee removes the repeaters that the long-wire repair puts on trunk nets (57 of the 137 it inserted on
+run 18's placement; those on leaf nets, which drive register clock pins, stay), and levels each ungated leaf
+against the mean by delay stages or by moving it one level up. On run 18's placement, the trunk change alone (a
+trial of the tree stage, not committed alone) brought the ungated leaves' standard deviation from 21.3 to 16.2 ps
+at the end of the tree stage, with 32 ps less latency. The levelling itself did little: its rounds ended with 50
+of 561 leaves outside 11 ps (worst 33.6 ps) and 12 delay buffers, and at the end of the stage the deviation was
+15.0 ps (432.1 to 498.8 ps). The tree stage printed::
+
+    trunk repeaters removed  57
+    ungated leaves final   51 changed, worst  33.6 ps from the ungated mean, 12 delay buffers
+    clock gates final    11 chains changed, worst  21.7 ps from the ungated mean
+    hold buffers           1769
+    clock pin slew         47.4 ps at tt (u_apply/in_first_q$_SDFF_PN0_/CLK)
+    port registers clk_main worst  11.6 ps from the mean, 0 outside 58 ps
+
+Commit aa71e47 lets the hold and trim stage speed up a late gate that has no chain left: the gate itself, then its
+own tree's buffers, one Vt step at a time. On a copy of run 17's routed database it brought the seven late gates
+from 31 to 48 ps to 13.7 to 19.3 ps, with setup and hold unchanged.
+
+3 Route and final database
+--------------------------
+
+Global routing left no overflow (M2 at 32.3 % of its resources) and 629,722 um of wire, with setup at +29.8 ps at
+SS and hold at +26.7 ps at SS and +8.2 ps at FF on its parasitics. The detailed router ran in 60 minutes on eight
+threads with a peak of 31.4 GB, and ended with no violation after its optimization and stubborn-tile iterations
+(3,902 violations after the first, against 22,908 in run 17), with 496,493 um of signal wire. The hold and trim
+stage then printed::
+
+    before eco: hold 15.4 ps at SS, 0.2 ps at FF; setup 54.3 ps at SS
+    after eco: 3 chain buffers faster, 1 cells slower; hold 15.5 ps at SS, 4.0 ps at FF; setup 54.3 ps at SS; 0 endpoints below zero hold
+    after hold step: 0 cells to a slower Vt; hold 15.5 ps at SS, 4.0 ps at FF; setup 54.3 ps at SS; 0 endpoints below zero hold
+
+On that stage's extraction the clock gates' flops lay from -12.6 to +23.7 ps of the ungated mean before the trim
+and from -12.6 to +19.7 ps after it; the pilot accumulator's gates from -12.6
+to +12.2 ps.
