@@ -688,7 +688,7 @@ the east edge, which is on the site grid. Its lower edge is the first
 The result is a die of W = 299.592 um by H = 199.728 um, a bounding box of
 59,837 um^2, with a notch of 74.898 um by 80.118 um. The core is
 295.272 um by 195.408 um with an L area of 51,698 um^2, 0.5 % short of the
-figure above, so the starting utilization is 53.28 % (run 17).
+figure above, so the starting utilization is 53.28 % (runs 17 to 19).
 
 From RTL freeze on, the floorplan script sets the die and the notch as
 these constants and no longer derives them from the netlist. A later
@@ -757,22 +757,22 @@ routing and the mouths of the channels, nothing else.
 
 The flow sets no placement regions. The timing-driven placer puts the
 units along the data flow, and the regions below are where it put them in
-run 17, given as the span of the middle 80 % of each unit's cells. The
+run 19, given as the span of the middle 80 % of each unit's cells. The
 cell counts are those of run 09.
 
 ==========================  ======  ==================  ==================  ==========================================
 Unit                        Cells   x (um)              y (um)              Place
 ==========================  ======  ==================  ==================  ==========================================
-Apply column 0              7,312   7 to 43             59 to 108           Under channel 0, west edge
-Apply column 1              7,334   43 to 85            66 to 110           Under channel 1
-Apply column 2              7,346   90 to 175           83 to 120           Under channels 2 and 3
-Apply column 3              7,352   200 to 262          104 to 154          Foot of the notch, east of channel 3
+Apply column 0              7,312   7 to 41             60 to 110           Under channel 0, west edge
+Apply column 1              7,334   47 to 85            65 to 109           Under channel 1
+Apply column 2              7,346   91 to 174           90 to 119           Under channels 2 and 3
+Apply column 3              7,352   198 to 262          104 to 154          Foot of the notch, east of channel 3
                                                                             and above the pilot row
-Apply input, output, FIFO   3,785   11 to 107           40 to 123           West leg, along the IFFT pins
-Inversion engine            25,320  95 to 213           27 to 95            South band of the west leg
-Pilot accumulator           7,081   167 to 273          8 to 64             Pilot channels and the strip above them
-Coefficient store logic     2,941   25 to 169           122 to 179          Coefficient channels 0 to 3
-Register port               896     23 to 79            176 to 195          Channel 0, upper part
+Apply input, output, FIFO   3,785   11 to 102           41 to 123           West leg, along the IFFT pins
+Inversion engine            25,320  96 to 218           26 to 93            South band of the west leg
+Pilot accumulator           7,081   167 to 272          9 to 65             Pilot channels and the strip above them
+Coefficient store logic     2,941   24 to 170           122 to 186          Coefficient channels 0 to 3
+Register port               896     23 to 78            175 to 194          Channel 0, upper part
 ==========================  ======  ==================  ==================  ==========================================
 
 The plan first put apply column 3 west of the pilot row, about 90 um from
@@ -807,7 +807,7 @@ spacing rule (V6.S.1-2-3) at its M6 pins in run 17. The pins are placed by coord
 placement is not reliable on a polygon die. Pins on the north and south
 edges skip the positions of the M9 straps, because the stacked vias of
 the edge rail run up under them. The pin groups are listed below, as
-placed by the floorplan of run 17.
+placed by the floorplan of runs 18 and 19.
 
 =====================================  ====  =========================================
 Group                                  Pins  Place
@@ -902,6 +902,16 @@ late gate moves up the tree one level at a time. The chains are measured
 and trimmed until the mean arrival of each gate's flops is as close as the
 stages allow to the mean of the ungated flops.
 
+Wires longer than 35 um get repeaters after the tree is built, so that no
+leaf's flops see more than 60 ps of slew at TT. On the trunk those
+repeaters came unevenly, since the builder had already balanced its
+branches, and in run 17 the worst setup path's launch clock passed three
+more of them than its capture clock, 63 ps of skew. Since run 19 only the
+repeaters on leaf nets stay. Each ungated leaf is then levelled with the
+mean as the gates are, by delay stages or one level up; on run 19 this
+moved 51 of 561 leaves and left the ungated leaves' arrivals with a
+standard deviation of 15.0 ps at the tree stage's estimate.
+
 The port registers of each link are moved to tree nets that clock them
 near the mean arrival of their clock, because the port budgets count from
 that mean.
@@ -962,6 +972,18 @@ ungated leaf, which has no data cell to slow (runs/run10.rst, section 2).
 With the capture flop of that path at RVT, run 11 brings that gate to
 +19.6 ps, and every gate lies within 24.3 ps of the mean at SS on the
 flow's extraction (runs/run11.rst).
+
+A gate with no chain, or one already at its fastest Vt, then speeds up the
+gate itself and its own tree's buffers, from the gate down (run 17's
+pilot accumulator gates stood 31 to 42 ps late with no chain). The same
+stage holds the path-skew bound: where a judged path pays more than 25 ps
+on the flow's extraction, the cells of its launch clock that its capture
+clock does not share go to a faster Vt from the leaf up, each kept only if
+the worst skew falls and setup and the launched hold paths keep their
+floors. In run 19 all 208 paths over the bound were launched by one flop
+on a leaf that the levelling had delayed for its parent net's early flops;
+three swaps on its clock took the worst skew from 39.7 to 20.4 ps
+(runs/run19.rst).
 
 10.3  Macro clock advance
 =========================
@@ -1234,4 +1256,4 @@ layout by a new flow run or by the ECO of section 12.
 One change has been made since the freeze. Commit 0e0e33c makes a refresh
 start at the edge of a swap clear the valid bit of the bank that the swap
 leaves (section 2.3), after the ``swap`` run of the testbench failed on it.
-It reached the layout by flow run 17.
+It reached the layout in flow run 17 and is in run 19, the present layout.

@@ -34,6 +34,8 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 15   2026-12-27  29346ee  detailed route  +30.6     0         +11.0      0         16,882  \-        \-
 16   2026-12-27  a1ff756  detailed route  +30.0     0         +10.1      0         16,866  \-        \-
 17   2026-12-27  e84b1bc  GDS, sign-off   +56.2     0         -3.7       0         0       10,589    81,224
+18   2026-12-27  66c68b3  detailed route  +28.1     0         +11.2      0         \-      \-        \-
+19   2026-12-27  ad324b8  GDS, sign-off   +54.2     0         +4.0       0         0       10,563    81,010
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -60,6 +62,10 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run15.rst``: the edge pins at a new track phase; detailed routing stopped on the same pins.
 - ``run16.rst``: a track through every edge pin; detailed routing stopped on the notch's M4 pins again.
 - ``run17.rst``: 0.254 um notch M4 pins; routed clean, and the frozen block's sign-off failed on four layout checks.
+- ``run18.rst``: both of run 17's unlaid fixes with the old tree; detailed routing killed for want of memory.
+- ``run19.rst``: trunk repeaters removed, leaves levelled, late chainless gates and the launch clock of paths
+  over the skew bound trimmed by Vt; the frozen block signed off with every own check.
+- ``eco_run19.rst``: the kit-update ECO on run 19 and its sign-off.
 - ``eco_run13.rst``: the kit-update ECO on run 13 and its sign-off (release 1.0).
 - ``release_run13.rst``: the release run of the ECO configuration on run 13 (release 1.0).
 - ``worst_paths_eco_run13.rst``: the worst setup path at SS and hold path at FF of the ECO'd block of release 1.0.

@@ -8,7 +8,8 @@ Run 19 is ``make gds FLOW_THREADS=8`` in a fresh clone. Its synthesis, floorplan
 those of run 18 (commit 66c68b3, eight threads), copied into its build folder; no script of those stages changed
 after them, so their digests matched and make redid nothing before the tree. The tree stage ran at commit 8dba3ee
 and every later stage at aa71e47 (the hold and trim stage's commit, pulled into the clone while the detailed route
-ran; no script of the route stage changed). The RTL is that of commit 0e0e33c, the fixed coefficient store. The
+ran; no script of the route stage changed), and the hold and trim stage, the final database and the GDS ran
+again at ad324b8 (section 4). The RTL is that of commit 0e0e33c, the fixed coefficient store. The
 table below gives the time at which each stage's database was written (UTC, 27 December).
 
 ==========================  ======
@@ -21,6 +22,7 @@ Clock tree and repair       16:02
 Global route                16:06
 Detailed route              17:07
 Hold and trim stage, GDS    17:13
+The same again (ad324b8)    18:28
 ==========================  ======
 
 The floorplan printed::
@@ -81,3 +83,33 @@ stage then printed::
 On that stage's extraction the clock gates' flops lay from -12.6 to +23.7 ps of the ungated mean before the trim
 and from -12.6 to +19.7 ps after it; the pilot accumulator's gates from -12.6
 to +12.2 ps.
+
+4 First sign-off and the skew pass
+----------------------------------
+
+The whole run of signoff/albion_ota.toml on that database (``make record FLOW_THREADS=7``, beside the kit-update
+ECO's first sessions) ended in::
+
+    SIGNOFF PASS albion_ota: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +54.3 ps at SS, hold +4.0 ps at FF, the largest port-register distance from the mean 23.0 ps at SS,
+clock-pin slew 46.4 ps at TT, every scan input buffered, and no V6 spacing marker in the 120 of 600 windows
+sampled. Of the own checks, clock balance passed (+19.7 ps, no gate over 30 ps), and path skew failed: 208 of 358
+register paths under 150 ps of setup slack paid more than 30 ps of skew at SS, worst +39.7 ps. All 208 were launched
+by ``u_inv/state[2]``, whose clock passes ``clkleaf_544_0``, the one BUFx2 delay stage that the leaf levelling had
+put ahead of ``clkbuf_6_10__f_clk_main_regs`` for the early flops on that net; it arrived at 402.4 ps against
+about 363 ps at its captures behind the inversion entry gates. The scan flush first failed because this clone's
+build folder lacked run 18's ``scan_chains.json`` (only the databases had been copied); with it copied from run
+18's build, which stitched the same database, the flush passed over 731 cycles.
+
+Commit ad324b8 adds the skew pass to the hold and trim stage (block specification, section 10.2), and the stage
+was run again with it, followed by the final database and the GDS (18:21 to 18:28). The pass swapped three cells of
+``u_inv/state[2]``'s clock to a faster Vt, the delay stage to LVT and its two tree buffers to SLVT, and the worst
+skew on the flow's extraction fell from 39.7 to 20.4 ps, with setup +54.2 ps at SS and hold +4.0 ps at FF::
+
+    eco pass 0: 3 launch clock cells to a faster Vt; worst path skew 20.4 ps
+
+The kit-update ECO that had started from the first final database was stopped and started again from the new one.
+A second whole sign-off run, beside the ECO's detailed route, lost its routing check when the kernel stopped one of
+its timer sessions for want of memory (``openroad exited with -9``), so it ended in SIGNOFF FAIL with 27 passed and
+was run again once the ECO's route had ended.
