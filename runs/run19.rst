@@ -113,3 +113,70 @@ The kit-update ECO that had started from the first final database was stopped an
 A second whole sign-off run, beside the ECO's detailed route, lost its routing check when the kernel stopped one of
 its timer sessions for want of memory (``openroad exited with -9``), so it ended in SIGNOFF FAIL with 27 passed and
 was run again once the ECO's route had ended.
+
+5 Sign-off of the frozen block
+------------------------------
+
+The whole run of signoff/albion_ota.toml on the final database, alone on the machine (``make record
+FLOW_THREADS=14``, 20:12), ended in::
+
+    SIGNOFF PASS albion_ota: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote its 16 figures to runs/signoff.csv. Every own check passed (runs/own_checks.txt)::
+
+    scan_flush: PASS: 16 chains flush over 731 shift cycles
+    slvt_share: PASS: 19.79% of 73985 cells are SLVT (limit 32.0%)
+    floorplan check: PASS (0 failures)
+    clock balance: PASS worst gate u_inv/g_entry[15].u_entry_gate/u_icg +19.9 ps from the ungated mean of clk_main, 0 of 50 gates outside 30 ps at SS
+    path skew: PASS 230 register paths under 150 ps of slack at SS, worst skew +20.4 ps against 30 ps
+
+with the four-state check and the utilization check passed too. The figures against run 17 are listed below.
+
+========================================  =======================  =======================
+Figure                                    Run 17                   Run 19
+========================================  =======================  =======================
+Sign-off verdict                          FAIL, 24 passed          PASS, 28 passed
+Setup at SS                               +56.2 ps                 +54.2 ps
+Hold at FF                                -3.7 ps                  +4.0 ps
+Port-register skew at SS                  63.0 ps                  20.4 ps
+Clock-pin slew at TT                      56.7 ps                  46.4 ps
+Ungated flops of clk_main at SS           372.6 to 494.7 ps        349.2 to 409.2 ps
+                                          (mean 444.2)             (mean 372.5)
+Clock balance, worst gate                 +42.1 ps                 +19.9 ps
+Path skew under 150 ps, worst             +64.8 ps                 +20.4 ps
+Static drop VDD / VSS                     0.59 % (worst rail)      0.45 / 1.16 %
+Power on the workload at TT               94.6 mW                  94.4 mW
+Signal wire                               497,980 um               496,493 um
+Cells, taps                               74,199, 7,025            73,985, 7,025
+========================================  =======================  =======================
+
+The worst drop, 8.12 mV on VSS, lies at the tree buffer ``clkbuf_5_15_0_clk_main_regs`` (81.702, 164.7), which
+was not looked into further; it is within the 2.5 % limit. The shift mode's lockup crossings keep +4.501 ns of
+setup and +5.196 ns of hold from ``clk_main`` to ``clk_reg`` and +5.035 ns and +4.796 ns back, the worst over SS,
+TT and FF.
+
+The worst setup slack of each path class at SS and hold slack at FF (``make reports``, on the sign-off's
+parasitics) are listed below, in ps.
+
+=========================  ========  ========
+Class                      Setup SS  Hold FF
+=========================  ========  ========
+coefficient read           +252.2    +12.6
+apply multiplier pipeline  +629.7    +8.4
+inversion lane             +54.2     +12.3
+inversion control          +80.7     +17.2
+pilot accumulation         +235.6    +4.0
+link ports                 +113.4    +9.8
+clock-domain crossings     +574.9    \-
+=========================  ========  ========
+
+The worst setup path is the inversion lane's ``accum_read`` to ``factor_re[22]`` and the worst hold path a
+scan-shift path inside the pilot accumulator (``gen_word[2]`` entry 1 to entry 2).
+
+6 What the tree stage left
+--------------------------
+
+The leaf levelling judges a leaf net by the flops on it alone. A net that drives both flops and further leaf
+buffers, as ``clkbuf_6_10__f_clk_main_regs`` does, gets its delay stage for its own early flops and passes it on
+to every leaf below it, which is how ``u_inv/state[2]`` came to be late. The skew pass mends the result on the
+routed database; the levelling itself was not changed, and its rounds moved 51 leaves in all.
