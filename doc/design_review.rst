@@ -278,11 +278,9 @@ The findings, their severity and their fixes are listed in the table below.
 
 The results of the checks named above are listed below. The bench,
 coverage and mutant figures come from the sign-off command on the RTL of
-commit 0e0e33c, in the whole sign-off run on flow run 17 (runs/run17.rst).
-The layout figures come from the whole sign-off runs on flow run 13 and
-its ECO, both from one ``make signoff`` at commit ad2b5d4 from an empty
-build folder (runs/run13.rst, runs/eco_run13.rst), which are release 1.0
-on the earlier outline. The layout of run 17 does not sign off yet.
+commit 0e0e33c, in the whole sign-off run on flow run 19. The layout
+figures come from the whole sign-off runs on flow run 19 and its
+kit-update ECO (runs/run19.rst, runs/eco_run19.rst).
 
 =====================================  ======================================
 Check                                  Result
@@ -295,18 +293,20 @@ Mutants caught, control                18 of 20; the other two proved
                                        unobservable
 Line coverage                          99.3 %
 Branch coverage                        97.1 %
-Floorplan check, run 13                Pass, 16 chains
-Setup and hold, run 13                 Met at SS, TT and FF in both modes
-Routing, LVS, IR drop, run 13          Pass
-Clock balance, run 13                  Met at SS, worst gate +24.0 ps
+Floorplan check, run 19                Pass, 16 chains, die 3:2 with the
+                                       notch W/4 by 2H/5
+Setup and hold, run 19                 Met at SS, TT and FF in both modes
+Routing, LVS, IR drop, run 19          Pass
+Clock balance, run 19                  Met at SS, worst gate +19.9 ps
                                        against 30 ps (block specification,
-                                       section 10.2); run 09 missed it with
-                                       11 of 50 gates over 30 ps
-Skew on paths under 150 ps of slack    Met, +28.3 ps worst (run 13) and
-                                       +28.2 ps (ECO) against 30 ps
-Kit-update ECO on run 13               SIGNOFF PASS under the frozen limits
+                                       section 10.2); run 17 missed it with
+                                       5 of 50 gates over 30 ps
+Skew on paths under 150 ps of slack    Met, +20.4 ps worst (run 19) and
+                                       +21.3 ps (ECO) against 30 ps; run 17
+                                       missed it (+64.8 ps)
+Kit-update ECO on run 19               SIGNOFF PASS under the frozen limits
                                        with the updated extraction; no
-                                       banned cell; setup +27.3 ps at SS
+                                       banned cell; setup +22.9 ps at SS
 =====================================  ======================================
 
 The two surviving control mutants are proved unobservable at the

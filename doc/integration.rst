@@ -11,8 +11,8 @@ the block. The behaviour at the ports is given in the interface
 specification.
 
 The block is one flat level, ``albion_ota``, on ASAP7 with 13
-fakeram_256x128 macros, 73,786 standard cells and 7,047 tap cells in the
-database of the kit-update ECO on run 13. It is delivered as the views listed in the
+fakeram_256x128 macros, 74,155 standard cells and 7,025 tap cells in the
+database of the kit-update ECO on run 19. It is delivered as the views listed in the
 interface specification, section 9. The baseband chip places two copies,
 one per carrier, and must give each of them the following:
 
@@ -28,12 +28,10 @@ one per carrier, and must give each of them the following:
 Coordinates are given in um from the south-west corner of the die of a
 copy in orientation R0, as the flow reports them. Measured figures name
 the run that made them. The outline, pins, macros and straps given here
-are those set by the floorplan of flow run 17, the present design, and no
-later stage of the flow moves them. The hand-off views of run 17 have not
-been written yet. The views of release 1.0 were written from the
-kit-update ECO on run 13, whose die is 298.674 um by 200.544 um, and the
-power, drop, wire, clock and shift figures below that name run 13 are
-those of that database (runs/eco_run13.rst).
+are those set by the floorplan of flow runs 18 and 19, and no later stage
+of the flow or the ECO moves them. The views are written from the
+kit-update ECO on run 19 (runs/eco_run19.rst), whose power, drop, wire,
+clock and shift figures are given below.
 
 ----------------------------------------------------------------------
 1  Outline
@@ -104,8 +102,8 @@ pitch widens where a strap stands. The register group widens to
 widens to 3.072 um after ``plt_data[2]``, ``plt_data[8]``,
 ``plt_data[14]``, ``plt_data[20]`` and ``plt_data[26]``.
 
-These positions are set by the floorplan of run 17 and were read from
-its floorplan database. The scan and reset group widens to 2.88 um or
+These positions are set by the floorplan of runs 18 and 19 and were read
+from its floorplan database. The scan and reset group widens to 2.88 um or
 3.84 um in 13 places, so it is listed below in full, as runs of pins at
 the 0.96 um pitch.
 
@@ -215,13 +213,13 @@ parasitics of the layout, is listed below by group.
 ==================================  ==========  ==================
 Group                               Power       Run
 ==================================  ==========  ==================
-Sequential cells                    9.41 mW     ECO on run 13
-Combinational cells                 9.09 mW     ECO on run 13
-Clock tree                          5.80 mW     ECO on run 13
-Macros                              70.79 mW    ECO on run 13
-Total                               95.09 mW    ECO on run 13
-Leakage, included above             1.88 mW     ECO on run 13
-Two copies                          190.2 mW    ECO on run 13
+Sequential cells                    9.42 mW     ECO on run 19
+Combinational cells                 9.13 mW     ECO on run 19
+Clock tree                          5.54 mW     ECO on run 19
+Macros                              70.79 mW    ECO on run 19
+Total                               94.88 mW    ECO on run 19
+Leakage, included above             1.88 mW     ECO on run 19
+Two copies                          189.8 mW    ECO on run 19
 ==================================  ==========  ==================
 
 The sign-off configuration adds 3 mW to each macro on top of the power in
@@ -236,14 +234,14 @@ supply, is listed below. The chip's share is what remains of the limit.
 =====  ===============  =================  ==================================  ==================  ==================
 Rail   Limit            Block              Worst point in block                Left for the chip   Run
 =====  ===============  =================  ==================================  ==================  ==================
-VDD    2.5 % (17.5 mV)  0.40 % (2.82 mV)   ``clkbuf_macro_3`` at               2.10 % (14.68 mV)   ECO on run 13
-                                           (172.098, 197.910)
-VSS    2.5 % (17.5 mV)  0.57 % (3.96 mV)   ``clkbuf_6_28__f_clk_main_regs``    1.93 % (13.54 mV)   ECO on run 13
-                                           at (81.702, 157.680)
+VDD    2.5 % (17.5 mV)  0.47 % (3.27 mV)   ``clkbuf_5_15_0_clk_main_regs``     2.03 % (14.23 mV)   ECO on run 19
+                                           at (81.702, 164.970)
+VSS    2.5 % (17.5 mV)  1.20 % (8.38 mV)   ``clkbuf_5_15_0_clk_main_regs``     1.30 % (9.12 mV)    ECO on run 19
+                                           at (81.702, 164.700)
 =====  ===============  =================  ==================================  ==================  ==================
 
-The frozen block of run 13 drew 94.6 mW and dropped 0.40 % on VDD and
-0.56 % on VSS in its own sign-off, with the kit's extraction.
+The frozen block of run 19 drew 94.4 mW and dropped 0.45 % on VDD and
+1.16 % on VSS in its own sign-off, with the kit's extraction.
 
 ----------------------------------------------------------------------
 4  Routing over the block
@@ -258,13 +256,13 @@ above either. The use of each layer is listed below.
 Layer   Use in the block                               Signal wire, ECO
 ======  =============================================  ====================
 M1      Follow-pin rails                               None
-M2      Follow-pin rails, signals                      151,632 um
-M3      Signals                                        176,406 um
-M4      Signals, macro pins, pins on the vertical      86,918 um
+M2      Follow-pin rails, signals                      152,375 um
+M3      Signals                                        175,987 um
+M4      Signals, macro pins, pins on the vertical      91,630 um
         edges
-M5      Signals, pins on the north and south edges     23,341 um
-M6      Signals, pins on the vertical edges            53,341 um
-M7      Signals                                        1,054 um
+M5      Signals, pins on the north and south edges     25,171 um
+M6      Signals, pins on the vertical edges            52,225 um
+M7      Signals                                        1,351 um
 M8      Horizontal supply straps, supply pins          None
 M9      Vertical supply straps, supply pins            None
 Pad     Nothing                                        None
@@ -308,8 +306,8 @@ R180     South-west  x = 74.898, facing W   East   South     North              
 MY reverses the order of the north and south groups along x, so
 ``clk_reg`` stands at x = 279.084 and ``reg_rdata[31]`` at 266.796. MX
 reverses the order of the vertical groups along y, so ``tgt_valid``
-stands at y = 78.184 and ``tgt_data[31]`` at 45.544, and the IFFT group
-runs from y = 126.184 down to 93.544. R180 does both. No pin changes its
+stands at y = 78.112 and ``tgt_data[31]`` at 45.472, and the IFFT group
+runs from y = 126.112 down to 93.472. R180 does both. No pin changes its
 layer.
 
 The nets of the straps do not swap. Under MY and R180 the VSS straps are
@@ -395,19 +393,19 @@ The macro advance is from the ECO's clock-balance reports, and the other
 figures are from the ECO's sign-off.
 
 =================================================  ==========  ==========  ==========
-Figure, ECO on run 13                              SS          TT          FF
+Figure, ECO on run 19                              SS          TT          FF
 =================================================  ==========  ==========  ==========
-``clk_main``, mean arrival at the registers        418.4 ps    310.6 ps    249.6 ps
-``clk_main``, tree paths in the timing models,     293.1 to    222.6 to    182.9 to
-rising edge                                        488.6 ps    364.8 ps    294.9 ps
-``clk_main``, pin capacitance                      2.99 fF     3.03 fF     3.11 fF
-``clk_main``, port-register skew (limit 58.1 ps)   44.6 ps     33.9 ps     27.8 ps
-``clk_reg``, mean arrival at the registers         70.6 ps     52.1 ps     41.6 ps
-``clk_reg``, tree paths in the timing models,      52.6 to     39.6 to     32.2 to
-rising edge                                        59.8 ps     45.8 ps     37.8 ps
+``clk_main``, mean arrival at the registers        359.3 ps    262.8 ps    209.3 ps
+``clk_main``, tree paths in the timing models,     203.4 to    159.3 to    133.4 to
+rising edge                                        346.1 ps    263.6 ps    219.1 ps
+``clk_main``, pin capacitance                      13.82 fF    14.00 fF    14.28 fF
+``clk_main``, port-register skew (limit 58.1 ps)   19.6 ps     18.0 ps     16.8 ps
+``clk_reg``, mean arrival at the registers         68.7 ps     50.1 ps     39.5 ps
+``clk_reg``, tree paths in the timing models,      52.3 to     39.3 to     31.9 to
+rising edge                                        57.3 ps     43.2 ps     35.2 ps
 ``clk_reg``, pin capacitance                       2.28 fF     2.37 fF     2.51 fF
-``clk_reg``, port-register skew                    2.5 ps      2.5 ps      2.6 ps
-Macro clocks ahead of the ungated flops, mean      83.0 ps     -           48.9 ps
+``clk_reg``, port-register skew                    0.9 ps      0.8 ps      0.8 ps
+Macro clocks ahead of the ungated flops, mean      81.9 ps     -           46.6 ps
 =================================================  ==========  ==========  ==========
 
 The port-register skew is the largest distance of a port register's
@@ -431,16 +429,18 @@ and asks nothing of the chip.
 The macro advance is the mean arrival of the 13 macro clock pins less
 that of the ungated flops. The clock-balance reports were written at SS
 and FF only. They take the late arrival at each clock pin and put the
-ungated ``clk_main`` flops at 443.1 ps at SS and 264.8 ps at FF, so their
+ungated ``clk_main`` flops at 383.6 ps at SS and 225.4 ps at FF, so their
 arrivals differ from the mean arrival in the table.
 
 ``clk_main`` enters below the centre of the core, where the tree's root
-stands. In run 09 the trunk from the pin to the first tree buffer passes
-three repeaters and reaches that buffer at 104 ps at SS. Run 08, with the
-pin at x = 73.548, needed six repeaters and 157 ps. The ECO routes the
-clock nets again with the updated capacitance, which puts the registers'
-mean arrival 7 ps later at SS than in the frozen block of run 13
-(411.3 ps).
+stands. Since run 19 the pin drives the trunk to the first tree buffer
+without repeaters (block specification, section 10.1), so the pin's
+capacitance includes that wire, 13.8 fF at SS, and the sign-off's
+BUFx2_ASAP7_75t_R driver reaches the tree buffers' inputs at about 50 ps
+at SS; in runs 09 to 17 three repeaters stood on it and the pin had about
+3 fF. The ECO routes the clock nets again with the updated capacitance,
+which puts the registers' mean arrival 10.7 ps later at SS than in the
+frozen block of run 19 (348.6 ps).
 
 ----------------------------------------------------------------------
 7  Resets
@@ -538,7 +538,7 @@ Lockup latches             DLLx1, where a chain passes from one clock tree to
                            the other
 =========================  ====================================================
 
-The chains are listed below, as stitched in run 09. Runs 13 and 17
+The chains are listed below, as stitched in run 09. Runs 13, 17 and 19
 stitched chains of the same lengths and crossings, and the ECO keeps
 them. Every flop passes the shifted bit
 through its inverting output, so a chain of odd length delivers its data
@@ -558,21 +558,21 @@ In the shift mode both clocks are timed together, in phase at their pins.
 Chain 2 passes from ``clk_main`` to ``clk_reg`` and back, each time
 through a lockup latch that opens on the low half of the launching clock,
 so both crossings keep about half a shift period of setup and hold. Their
-worst slacks over the SS, TT and FF corners of run 17's sign-off are
-listed below.
+worst slacks over the SS, TT and FF corners of the sign-off of run 19's
+frozen block are listed below.
 
 =============================================  ==========  ==========
 Crossing                                       Setup       Hold
 =============================================  ==========  ==========
-``clk_main`` to ``clk_reg`` (latch 2_0)        +4.409 ns   +5.228 ns
-``clk_reg`` to ``clk_main`` (latch 2_1)        +5.073 ns   +4.717 ns
+``clk_main`` to ``clk_reg`` (latch 2_0)        +4.501 ns   +5.196 ns
+``clk_reg`` to ``clk_main`` (latch 2_1)        +5.035 ns   +4.796 ns
 =============================================  ==========  ==========
 
 A ``clk_reg`` edge that arrives later than the ``clk_main`` edge takes its
 delay from the first crossing's hold and the second's setup, and one that
 arrives earlier takes it from the first's setup and the second's hold. The
 chip's two test clocks must therefore rise at the block's pins within 4 ns
-of each other in the shift mode, which keeps at least 0.4 ns of these
+of each other in the shift mode, which keeps at least 0.5 ns of these
 slacks. Outside the chains the two clocks meet only at the functional
 crossings, whose D and enable pins capture nothing while ``scan_en`` is
 high.
@@ -583,10 +583,10 @@ written, are listed below.
 ================================================  =============  ==================
 Figure                                            Value          Run
 ================================================  =============  ==================
-Flush of all 16 chains                            Passes over    ECO on run 13
+Flush of all 16 chains                            Passes over    ECO on run 19
                                                   731 cycles
-Worst setup slack in the shift mode, SS           +443.0 ps      ECO on run 13
-Worst hold slack in the shift mode, FF            +5.6 ps        ECO on run 13
+Worst setup slack in the shift mode, SS           +547.9 ps      ECO on run 19
+Worst hold slack in the shift mode, FF            +4.7 ps        ECO on run 19
 ================================================  =============  ==================
 
 The timing models describe the functional mode only. The shift mode is
@@ -646,7 +646,7 @@ after the kit-update ECO                     in the ECO's run record
 Dynamic drop and current density             Not analysed
 Slew limit at the clock and reset pins       Not set. Sign-off assumes a BUFx2_ASAP7_75t_R driver.
 Keep-out for the chip outside the die        Not derived
-DRC of the whole die                         The deck ran on 126 of the die's 630 windows in
+DRC of the whole die                         The deck ran on 120 of the die's 600 windows in
                                              each sign-off run
 LVS with device extraction                   Not run. The kit has no LVS deck, so the layout's
                                              wires were traced to the cells' pins.

@@ -1159,7 +1159,7 @@ control, 28.0 ps from the pilot accumulation and 8.1 ps from the link ports
 (runs/eco_run12.rst). That is more than on run 11 but still under the
 40 ps kept, so the figure stands.
 
-The ECO on run 13, the release, whose frozen block has +44.0 ps of setup
+The ECO on run 13, release 1.0, whose frozen block has +44.0 ps of setup
 at SS, signed off at +27.3 ps and +5.6 ps of hold at FF. The whole update
 took 16.7 ps from the worst path (the inversion lane), 12.4 ps of it
 through the capacitance alone on the flow's extraction, and 40.9 ps from
@@ -1167,6 +1167,14 @@ the inversion control, 40.1 ps from the pilot accumulation and 14.3 ps
 from the link ports (runs/eco_run13.rst). The inversion control and the
 pilot accumulation lost about 40 ps each but keep +76.5 ps and +95.0 ps.
 The worst path lost less than the 40 ps kept, so the figure stands.
+
+The ECO on run 19, release 2.0, whose frozen block has +54.2 ps of setup
+at SS, signed off at +22.9 ps and +4.7 ps of hold at FF. The whole update
+took 31.3 ps from the worst path (the inversion lane), but the capacitance
+alone took 35.1 ps of it on the flow's extraction, against 12.4 ps on run
+13, and the inversion control lost 44.0 ps and keeps +36.7 ps
+(runs/eco_run19.rst). The worst path lost less than the 40 ps kept, so the
+figure stands, with less to spare than on run 13.
 
 ----------------------------------------------------------------------
 13  Figures set at the first synthesis
