@@ -65,7 +65,8 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run18.rst``: both of run 17's unlaid fixes with the old tree; detailed routing killed for want of memory.
 - ``run19.rst``: trunk repeaters removed, leaves levelled, late chainless gates and the launch clock of paths
   over the skew bound trimmed by Vt; the frozen block signed off with every own check.
-- ``eco_run19.rst``: the kit-update ECO on run 19 and its sign-off.
+- ``eco_run19.rst``: the kit-update ECO on run 19 and its sign-off (release 2.0).
+- ``release_run19.rst``: the release run of the ECO configuration on run 19 (release 2.0).
 - ``eco_run13.rst``: the kit-update ECO on run 13 and its sign-off (release 1.0).
 - ``release_run13.rst``: the release run of the ECO configuration on run 13 (release 1.0).
 - ``worst_paths_eco_run13.rst``: the worst setup path at SS and hold path at FF of the ECO'd block of release 1.0.
