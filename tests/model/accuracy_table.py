@@ -11,7 +11,6 @@
 # Run as: python3 tests/model/accuracy_table.py [--chambers N] [--seed S]
 
 import argparse
-import math
 import os
 import sys
 
@@ -20,24 +19,15 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, ROOT)
 
+sys.path.insert(0, os.path.join(ROOT, "tests", "unit", "inv"))
+
 from model import inv  # noqa: E402
+from run_inv import random_chamber  # noqa: E402  (singular values from smallest * cond down to smallest)
 
 CONDITIONS = (1, 3, 10, 30, 100)
 LAMBDAS = ((0, "lambda = 0"), (1 << 6, "lambda = 2^-10"), (1 << 12, "lambda = 2^-4"))
 SMALLEST = (0.3, 1.0)
 SUM_LIMIT = (1 << 19) - 1
-
-
-def unitary(rng):
-    z = (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4))) / math.sqrt(2)
-    q, r = np.linalg.qr(z)
-    return q * (np.diag(r) / abs(np.diag(r)))
-
-
-def chamber(rng, cond, smallest):
-    """A chamber whose singular values run from smallest * cond down to smallest."""
-    singular = smallest * np.exp(np.linspace(math.log(cond), 0.0, 4))
-    return unitary(rng) @ np.diag(singular) @ unitary(rng).conj().T
 
 
 def pilot_sums(H, shift):
@@ -82,7 +72,7 @@ def main():
     for cond in CONDITIONS:
         worst = []
         for lam, _ in LAMBDAS:
-            errors = [error_lsb(chamber(rng, cond, smallest), lam)
+            errors = [error_lsb(random_chamber(rng, cond, smallest), lam)
                       for smallest in SMALLEST for _ in range(args.chambers)]
             worst.append(max(errors))
         rows.append((cond, worst))
