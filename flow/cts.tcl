@@ -286,14 +286,15 @@ proc driver_input {net} {
     return ""
 }
 
-# Rebuilds the chain of a gate with the given number of stages, from its source net to its clock pin
-proc set_chain {index stages} {
-    global gates delay_buffer
+# Rebuilds the chain of delay buffers ahead of an instance's clock input with the given number of stages, from the
+# item's source net to the input named pin_name. The item is a clock gate's or a leaf's dictionary (inst, source,
+# chain, stages), and the buffers are named prefix_STAGE. Returns the item with its new chain.
+proc rebuild_chain {item pin_name prefix stages} {
+    global delay_buffer
     set block [ord::get_db_block]
-    set gate [lindex $gates $index]
-    set inst [dict get $gate inst]
-    set pin  [$inst findITerm CLK]
-    foreach buffer [dict get $gate chain] {
+    set inst [dict get $item inst]
+    set pin  [$inst findITerm $pin_name]
+    foreach buffer [dict get $item chain] {
         set net [[$buffer findITerm Y] getNet]
         foreach iterm [$buffer getITerms] { $iterm disconnect }
         if {$net ne "NULL"} { odb::dbNet_destroy $net }
@@ -302,10 +303,10 @@ proc set_chain {index stages} {
     $pin disconnect
     set x [[$inst getBBox] xMin]
     set y [[$inst getBBox] yMin]
-    set net [dict get $gate source]
+    set net [dict get $item source]
     set chain {}
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "clkdelay_${index}_$stage"
+        set name "${prefix}_$stage"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -316,9 +317,15 @@ proc set_chain {index stages} {
         lappend chain $buffer
     }
     $pin connect $net
-    dict set gate chain $chain
-    dict set gate stages $stages
-    lset gates $index $gate
+    dict set item chain $chain
+    dict set item stages $stages
+    return $item
+}
+
+# Rebuilds the chain of a gate, ahead of its clock pin
+proc set_chain {index stages} {
+    global gates
+    lset gates $index [rebuild_chain [lindex $gates $index] CLK clkdelay_$index $stages]
 }
 
 proc measure_gates {} {
@@ -359,39 +366,10 @@ proc leaf_flops {net} {
     return $pins
 }
 
-# Rebuilds the chain ahead of a leaf buffer with the given number of stages, from its source net to its input
+# Rebuilds the chain of a leaf, ahead of its buffer's input
 proc set_leaf_chain {index stages} {
-    global leaves delay_buffer
-    set block [ord::get_db_block]
-    set leaf [lindex $leaves $index]
-    set inst [dict get $leaf inst]
-    set pin  [$inst findITerm A]
-    foreach buffer [dict get $leaf chain] {
-        set net [[$buffer findITerm Y] getNet]
-        foreach iterm [$buffer getITerms] { $iterm disconnect }
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
-        odb::dbInst_destroy $buffer
-    }
-    $pin disconnect
-    set x [[$inst getBBox] xMin]
-    set y [[$inst getBBox] yMin]
-    set net [dict get $leaf source]
-    set chain {}
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "clkleaf_${index}_$stage"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "net_$name"]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        lappend chain $buffer
-    }
-    $pin connect $net
-    dict set leaf chain $chain
-    dict set leaf stages $stages
-    lset leaves $index $leaf
+    global leaves
+    lset leaves $index [rebuild_chain [lindex $leaves $index] A clkleaf_$index $stages]
 }
 
 proc measure_leaves {} {
