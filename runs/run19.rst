@@ -180,3 +180,7 @@ The leaf levelling judges a leaf net by the flops on it alone. A net that drives
 buffers, as ``clkbuf_6_10__f_clk_main_regs`` does, gets its delay stage for its own early flops and passes it on
 to every leaf below it, which is how ``u_inv/state[2]`` came to be late. The skew pass mends the result on the
 routed database; the levelling itself was not changed, and its rounds moved 51 leaves in all.
+
+Commit d1a40a2 later folded the gate and leaf chain builders of the tree stage into one procedure. The tree stage
+run again at that commit on run 19's stitched database, on eight threads, printed the same log line for line,
+apart from run times.
