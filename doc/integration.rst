@@ -11,8 +11,8 @@ the block. The behaviour at the ports is given in the interface
 specification.
 
 The block is one flat level, ``albion_ota``, on ASAP7 with 13
-fakeram_256x128 macros, 74,155 standard cells and 7,025 tap cells in the
-database of the kit-update ECO on run 19. It is delivered as the views listed in the
+fakeram_256x128 macros, 74,151 standard cells and 7,025 tap cells in the
+database of the kit-update ECO on run 20. It is delivered as the views listed in the
 interface specification, section 9. The baseband chip places two copies,
 one per carrier, and must give each of them the following:
 
@@ -28,9 +28,9 @@ one per carrier, and must give each of them the following:
 Coordinates are given in um from the south-west corner of the die of a
 copy in orientation R0, as the flow reports them. Measured figures name
 the run that made them. The outline, pins, macros and straps given here
-are those set by the floorplan of flow runs 18 and 19, and no later stage
+are those set by the floorplan of flow runs 18 to 20, and no later stage
 of the flow or the ECO moves them. The views are written from the
-kit-update ECO on run 19 (runs/eco_run19.rst), whose power, drop, wire,
+kit-update ECO on run 20 (runs/run20.rst), whose power, drop, wire,
 clock and shift figures are given below.
 
 ----------------------------------------------------------------------
@@ -213,13 +213,13 @@ parasitics of the layout, is listed below by group.
 ==================================  ==========  ==================
 Group                               Power       Run
 ==================================  ==========  ==================
-Sequential cells                    9.42 mW     ECO on run 19
-Combinational cells                 9.13 mW     ECO on run 19
-Clock tree                          5.54 mW     ECO on run 19
-Macros                              70.79 mW    ECO on run 19
-Total                               94.88 mW    ECO on run 19
-Leakage, included above             1.88 mW     ECO on run 19
-Two copies                          189.8 mW    ECO on run 19
+Sequential cells                    9.42 mW     ECO on run 20
+Combinational cells                 9.13 mW     ECO on run 20
+Clock tree                          5.54 mW     ECO on run 20
+Macros                              70.79 mW    ECO on run 20
+Total                               94.88 mW    ECO on run 20
+Leakage, included above             1.88 mW     ECO on run 20
+Two copies                          189.8 mW    ECO on run 20
 ==================================  ==========  ==================
 
 The sign-off configuration adds 3 mW to each macro on top of the power in
@@ -234,13 +234,13 @@ supply, is listed below. The chip's share is what remains of the limit.
 =====  ===============  =================  ==================================  ==================  ==================
 Rail   Limit            Block              Worst point in block                Left for the chip   Run
 =====  ===============  =================  ==================================  ==================  ==================
-VDD    2.5 % (17.5 mV)  0.47 % (3.27 mV)   ``clkbuf_5_15_0_clk_main_regs``     2.03 % (14.23 mV)   ECO on run 19
+VDD    2.5 % (17.5 mV)  0.47 % (3.27 mV)   ``clkbuf_5_15_0_clk_main_regs``     2.03 % (14.23 mV)   ECO on run 20
                                            at (81.702, 164.970)
-VSS    2.5 % (17.5 mV)  1.20 % (8.38 mV)   ``clkbuf_5_15_0_clk_main_regs``     1.30 % (9.12 mV)    ECO on run 19
+VSS    2.5 % (17.5 mV)  1.20 % (8.38 mV)   ``clkbuf_5_15_0_clk_main_regs``     1.30 % (9.12 mV)    ECO on run 20
                                            at (81.702, 164.700)
 =====  ===============  =================  ==================================  ==================  ==================
 
-The frozen block of run 19 drew 94.4 mW and dropped 0.45 % on VDD and
+The frozen block of run 20 drew 94.4 mW and dropped 0.45 % on VDD and
 1.16 % on VSS in its own sign-off, with the kit's extraction.
 
 ----------------------------------------------------------------------
@@ -256,13 +256,13 @@ above either. The use of each layer is listed below.
 Layer   Use in the block                               Signal wire, ECO
 ======  =============================================  ====================
 M1      Follow-pin rails                               None
-M2      Follow-pin rails, signals                      152,375 um
-M3      Signals                                        175,987 um
-M4      Signals, macro pins, pins on the vertical      91,630 um
+M2      Follow-pin rails, signals                      152,224 um
+M3      Signals                                        176,130 um
+M4      Signals, macro pins, pins on the vertical      91,832 um
         edges
-M5      Signals, pins on the north and south edges     25,171 um
-M6      Signals, pins on the vertical edges            52,225 um
-M7      Signals                                        1,351 um
+M5      Signals, pins on the north and south edges     25,016 um
+M6      Signals, pins on the vertical edges            52,118 um
+M7      Signals                                        1,363 um
 M8      Horizontal supply straps, supply pins          None
 M9      Vertical supply straps, supply pins            None
 Pad     Nothing                                        None
@@ -393,19 +393,19 @@ The macro advance is from the ECO's clock-balance reports, and the other
 figures are from the ECO's sign-off.
 
 =================================================  ==========  ==========  ==========
-Figure, ECO on run 19                              SS          TT          FF
+Figure, ECO on run 20                              SS          TT          FF
 =================================================  ==========  ==========  ==========
-``clk_main``, mean arrival at the registers        359.3 ps    262.8 ps    209.3 ps
-``clk_main``, tree paths in the timing models,     203.4 to    159.3 to    133.4 to
-rising edge                                        346.1 ps    263.6 ps    219.1 ps
-``clk_main``, pin capacitance                      13.82 fF    14.00 fF    14.28 fF
-``clk_main``, port-register skew (limit 58.1 ps)   19.6 ps     18.0 ps     16.8 ps
+``clk_main``, mean arrival at the registers        357.3 ps    261.5 ps    208.2 ps
+``clk_main``, tree paths in the timing models,     202.7 to    158.7 to    132.9 to
+rising edge                                        345.6 ps    263.7 ps    219.2 ps
+``clk_main``, pin capacitance                      13.51 fF    13.69 fF    13.97 fF
+``clk_main``, port-register skew (limit 58.1 ps)   21.1 ps     19.4 ps     18.0 ps
 ``clk_reg``, mean arrival at the registers         68.7 ps     50.1 ps     39.5 ps
-``clk_reg``, tree paths in the timing models,      52.3 to     39.3 to     31.9 to
-rising edge                                        57.3 ps     43.2 ps     35.2 ps
-``clk_reg``, pin capacitance                       2.28 fF     2.37 fF     2.51 fF
+``clk_reg``, tree paths in the timing models,      52.2 to     39.2 to     31.9 to
+rising edge                                        57.2 ps     43.1 ps     35.2 ps
+``clk_reg``, pin capacitance                       2.29 fF     2.38 fF     2.52 fF
 ``clk_reg``, port-register skew                    0.9 ps      0.8 ps      0.8 ps
-Macro clocks ahead of the ungated flops, mean      81.9 ps     -           46.6 ps
+Macro clocks ahead of the ungated flops, mean      82.2 ps     -           46.8 ps
 =================================================  ==========  ==========  ==========
 
 The port-register skew is the largest distance of a port register's
@@ -429,18 +429,18 @@ and asks nothing of the chip.
 The macro advance is the mean arrival of the 13 macro clock pins less
 that of the ungated flops. The clock-balance reports were written at SS
 and FF only. They take the late arrival at each clock pin and put the
-ungated ``clk_main`` flops at 383.6 ps at SS and 225.4 ps at FF, so their
+ungated ``clk_main`` flops at 381.7 ps at SS and 224.4 ps at FF, so their
 arrivals differ from the mean arrival in the table.
 
 ``clk_main`` enters below the centre of the core, where the tree's root
 stands. Since run 19 the pin drives the trunk to the first tree buffer
 without repeaters (block specification, section 10.1), so the pin's
-capacitance includes that wire, 13.8 fF at SS, and the sign-off's
+capacitance includes that wire, 13.5 fF at SS, and the sign-off's
 BUFx2_ASAP7_75t_R driver reaches the tree buffers' inputs at about 50 ps
 at SS; in runs 09 to 17 three repeaters stood on it and the pin had about
 3 fF. The ECO routes the clock nets again with the updated capacitance,
-which puts the registers' mean arrival 10.7 ps later at SS than in the
-frozen block of run 19 (348.6 ps).
+which puts the registers' mean arrival 9.0 ps later at SS than in the
+frozen block of run 20 (348.3 ps).
 
 ----------------------------------------------------------------------
 7  Resets
@@ -558,21 +558,21 @@ In the shift mode both clocks are timed together, in phase at their pins.
 Chain 2 passes from ``clk_main`` to ``clk_reg`` and back, each time
 through a lockup latch that opens on the low half of the launching clock,
 so both crossings keep about half a shift period of setup and hold. Their
-worst slacks over the SS, TT and FF corners of the sign-off of run 19's
-frozen block are listed below.
+worst slacks over the SS, TT and FF corners of the sign-off of the ECO
+on run 20 are listed below.
 
 =============================================  ==========  ==========
 Crossing                                       Setup       Hold
 =============================================  ==========  ==========
-``clk_main`` to ``clk_reg`` (latch 2_0)        +4.501 ns   +5.196 ns
-``clk_reg`` to ``clk_main`` (latch 2_1)        +5.035 ns   +4.796 ns
+``clk_main`` to ``clk_reg`` (latch 2_0)        +4.489 ns   +5.203 ns
+``clk_reg`` to ``clk_main`` (latch 2_1)        +5.036 ns   +4.791 ns
 =============================================  ==========  ==========
 
 A ``clk_reg`` edge that arrives later than the ``clk_main`` edge takes its
 delay from the first crossing's hold and the second's setup, and one that
 arrives earlier takes it from the first's setup and the second's hold. The
 chip's two test clocks must therefore rise at the block's pins within 4 ns
-of each other in the shift mode, which keeps at least 0.5 ns of these
+of each other in the shift mode, which keeps at least 0.48 ns of these
 slacks. Outside the chains the two clocks meet only at the functional
 crossings, whose D and enable pins capture nothing while ``scan_en`` is
 high.
@@ -583,10 +583,10 @@ written, are listed below.
 ================================================  =============  ==================
 Figure                                            Value          Run
 ================================================  =============  ==================
-Flush of all 16 chains                            Passes over    ECO on run 19
+Flush of all 16 chains                            Passes over    ECO on run 20
                                                   731 cycles
-Worst setup slack in the shift mode, SS           +547.9 ps      ECO on run 19
-Worst hold slack in the shift mode, FF            +4.7 ps        ECO on run 19
+Worst setup slack in the shift mode, SS           +557.7 ps      ECO on run 20
+Worst hold slack in the shift mode, FF            +4.2 ps        ECO on run 20
 ================================================  =============  ==================
 
 The timing models describe the functional mode only. The shift mode is

@@ -1168,13 +1168,19 @@ from the link ports (runs/eco_run13.rst). The inversion control and the
 pilot accumulation lost about 40 ps each but keep +76.5 ps and +95.0 ps.
 The worst path lost less than the 40 ps kept, so the figure stands.
 
-The ECO on run 19, release 2.0, whose frozen block has +54.2 ps of setup
+The ECO on run 19, whose frozen block has +54.2 ps of setup
 at SS, signed off at +22.9 ps and +4.7 ps of hold at FF. The whole update
 took 31.3 ps from the worst path (the inversion lane), but the capacitance
 alone took 35.1 ps of it on the flow's extraction, against 12.4 ps on run
 13, and the inversion control lost 44.0 ps and keeps +36.7 ps
 (runs/eco_run19.rst). The worst path lost less than the 40 ps kept, so the
 figure stands, with less to spare than on run 13.
+
+The ECO on run 20, release 2.0, built with the same scripts from an empty
+build folder, signed off at +34.4 ps from a frozen block at +50.2 ps, with
++4.2 ps of hold at FF. The whole update took 15.8 ps from the worst path,
+and the capacitance alone 35.8 ps on the flow's extraction; the two runs'
+routes differ, and with them what the update takes (runs/run20.rst).
 
 ----------------------------------------------------------------------
 13  Figures set at the first synthesis
@@ -1264,4 +1270,4 @@ layout by a new flow run or by the ECO of section 12.
 One change has been made since the freeze. Commit 0e0e33c makes a refresh
 start at the edge of a swap clear the valid bit of the bank that the swap
 leaves (section 2.3), after the ``swap`` run of the testbench failed on it.
-It reached the layout in flow run 17 and is in run 19, the present layout.
+It reached the layout in flow run 17 and is in run 20, the present layout.

@@ -36,6 +36,7 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 17   2026-12-27  e84b1bc  GDS, sign-off   +56.2     0         -3.7       0         0       10,589    81,224
 18   2026-12-27  66c68b3  detailed route  +28.1     0         +11.2      0         \-      \-        \-
 19   2026-12-27  ad324b8  GDS, sign-off   +54.2     0         +4.0       0         0       10,563    81,010
+20   2026-12-27  ca21fe4  GDS, sign-off   +50.2     0         +4.0       0         0       10,563    81,010
 ===  ==========  =======  ==============  ========  ========  =========  ========  ======  ========  ======
 
 2 Records
@@ -65,8 +66,10 @@ Run  Date        Commit   Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflo
 - ``run18.rst``: both of run 17's unlaid fixes with the old tree; detailed routing killed for want of memory.
 - ``run19.rst``: trunk repeaters removed, leaves levelled, late chainless gates and the launch clock of paths
   over the skew bound trimmed by Vt; the frozen block signed off with every own check.
-- ``eco_run19.rst``: the kit-update ECO on run 19 and its sign-off (release 2.0).
-- ``release_run19.rst``: the release run of the ECO configuration on run 19 (release 2.0).
+- ``eco_run19.rst``: the kit-update ECO on run 19 and its sign-off.
+- ``release_run19.rst``: the release run of the ECO configuration on run 19.
+- ``run20.rst``: both configurations built and signed off by one ``make signoff`` from an empty build folder,
+  set against run 19, with the release run after it (release 2.0).
 - ``eco_run13.rst``: the kit-update ECO on run 13 and its sign-off (release 1.0).
 - ``release_run13.rst``: the release run of the ECO configuration on run 13 (release 1.0).
 - ``worst_paths_eco_run13.rst``: the worst setup path at SS and hold path at FF of the ECO'd block of release 1.0.
@@ -95,5 +98,5 @@ figures equal those of run 02, so it has no record of its own.
 ``flow/count_cells.tcl`` at the end of ``make synth``.
 
 ``own_checks.txt`` and ``eco_own_checks.txt`` hold the verdict lines of the own checks of the frozen and of the
-ECO'd block, written by ``make signoff`` (run 13's are committed). ``signoff.csv`` holds the figures that the
-sign-off command's record check compares with, written by ``make record`` and ``make record-eco``.
+ECO'd block, written by ``make signoff`` (run 20's are committed). ``signoff.csv`` holds the figures that the
+sign-off command's record check compares with, written by ``make record`` and ``make record-eco`` (on run 19).
